@@ -43,7 +43,7 @@ flow_settings = flow/$(1)/config.mk flow/common/settings.mk
 flow_hooks_floorplan = check_constraints timing_checks post_floorplan scan_swap macro_rules \
   slice_macros border_macros top_macros tapcell pdn_partition pdn_top post_pdn post_pdn_top \
   check_supplies bumps bump_sources sensor_supply parasitics
-flow_hooks_place = pins_partition pins_top scan_chains scan_stitch post_place parasitics
+flow_hooks_place = pins_partition pins_top scan_chains scan_stitch port_buffers post_place parasitics
 flow_hooks_cts = post_cts parasitics
 flow_hooks_grt = parasitics
 flow_hooks_route = post_route parasitics
@@ -163,7 +163,7 @@ $(call flow_stamps,$(1))/route-picture.sha: $(call flow_stamps,$(1))/final.sha F
 
 # timing views of the routed level, each corner in a session of its own from
 # the constraints without their driving cells, which would count the clock
-# port's driver into every arc
+# port's driver into every arc; the LEF with a window under each pin
 build/$(1)/abstract/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call flow_stamps,$(1))/abstract.sha
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/constraints
@@ -177,9 +177,11 @@ build/$(1)/abstract/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call flow_
 	    $(OPENROAD_EXE) -no_init -no_splash -exit flow/common/abstract.tcl \
 	    > $$(@D)/$(1)_$$$$corner.log 2>&1 || { tail $$(@D)/$(1)_$$$$corner.log; exit 1; }; \
 	done
+	tclsh flow/common/pin_windows.tcl $$@ $$@.windows
+	mv $$@.windows $$@
 
 $(call flow_stamps,$(1))/abstract.sha: $(call flow_stamps,$(1))/final.sha FORCE
-	$$(call stamp_recipe,$$< flow/common/abstract.tcl $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc) \
+	$$(call stamp_recipe,$$< flow/common/abstract.tcl flow/common/pin_windows.tcl $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc) \
 	  $(wildcard constraints/$(1)_budget.sdc),abstract slow typical fast)
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) abstract-$(1) clean-flow-$(1)

@@ -17,6 +17,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 # scan chains, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# each port's own buffer at its pin, before the repair after placement
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2

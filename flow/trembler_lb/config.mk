@@ -8,18 +8,8 @@ PARTITIONS = ctx_slice border_store
 PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(PARTITION_BUILD)/$(partition)/abstract/$(partition))
 SENSOR_VIEW = $(PROJECT_ROOT)/views/thermal_droop_sensor
 
-# the partitions' abstracts bury their edge pins under one obstruction over
-# the whole outline, so the top reads copies with a window under each pin;
-# a copy is replaced only when its content changes
-PARTITION_LEF_DIR = $(PROJECT_ROOT)/build/trembler_lb/lef
-partition_windows := $(foreach partition,$(PARTITIONS),$(shell \
-  source=$(PARTITION_BUILD)/$(partition)/abstract/$(partition).lef; \
-  target=$(PARTITION_LEF_DIR)/$(partition).lef; \
-  mkdir -p $(PARTITION_LEF_DIR) && \
-  tclsh $(FLOW_SCRIPTS)/top_pin_windows.tcl $$source $$target.$$$$ && \
-  { cmp -s $$target.$$$$ $$target && rm $$target.$$$$ || mv $$target.$$$$ $$target; }))
-export ADDITIONAL_LEFS = $(addprefix $(PARTITION_LEF_DIR)/,$(addsuffix .lef,$(PARTITIONS))) \
-  $(SENSOR_VIEW).lef
+# the partitions' LEFs carry a window under each pin (pin_windows.tcl)
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS)) $(SENSOR_VIEW).lef
 MACRO_SLOW_LIB_FILES = $(addsuffix _slow.lib,$(PARTITION_VIEWS) $(SENSOR_VIEW))
 MACRO_FAST_LIB_FILES = $(addsuffix _fast.lib,$(PARTITION_VIEWS) $(SENSOR_VIEW))
 MACRO_TYPICAL_LIB_FILES = $(addsuffix _typical.lib,$(PARTITION_VIEWS) $(SENSOR_VIEW))

@@ -1,10 +1,11 @@
 # A routed partition's abstract covers each occupied layer with one
 # obstruction over the whole outline, which also buries its edge pins, so the
-# top's router finds no access point (DRT-0073). This copy of the LEF opens a
-# window through the obstruction under every pin on that pin's layer, as
-# wide on each side and as deep past the pin as a wire must keep from the
-# obstruction (on M5 the wide-metal spacing, since the obstruction is wide).
-#   tclsh top_pin_windows.tcl IN.lef OUT.lef
+# top's router finds no access point. The partition's abstract step passes its
+# LEF through this script, which opens a window through the obstruction under
+# every pin on that pin's layer, as wide on each side and as deep past the pin
+# as a wire must keep from the obstruction (on M5 the wide-metal spacing,
+# since the obstruction is wide); the top and sign-off read the same LEF.
+#   tclsh pin_windows.tcl IN.lef OUT.lef
 lassign $argv source target
 set in [open $source]
 set text [read $in]
