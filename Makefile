@@ -123,7 +123,7 @@ endif
 
 -include tb/bench.mk
 -include tools/simulate.mk
-# every bench run in Verilator and in the simulator, both ends of LANES, and
-# the four-state check
+# every bench run in Verilator and in the simulator, both ends of LANES,
+# random start states and the four-state check
 .PHONY: bench
-bench: bench-verilator bench-lanes16 simulator-bench simulator-lanes16 xcheck
+bench: bench-verilator bench-lanes16 bench-start-states simulator-bench simulator-lanes16 xcheck

@@ -291,3 +291,39 @@ were reviewed again, against the requirements alone.
      - The tile start was written as 4 *k T W* columns, beyond the frame.
      - Corrected to *k T W* columns.
      - bench case with a narrow frame
+
+Findings of the first full pass
+-------------------------------
+
+These came from the first runs of every level to GDS and sign-off, and from
+the bench, rather than from reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - The interface asserts ``core_rst_n`` asynchronously, but the top's
+       reset registers for the partitions, stations and control took it only
+       at the next ``core_clk`` edge, so with the clock stopped no partition
+       entered reset. From random start values, six of nine workload runs
+       tripped a slice assertion before the first edge.
+     - The seven registers are cleared asynchronously by the top's reset
+       level and set at the first edge after it rises; they stay off the
+       scan chains.
+     - ``bench-start-states``, seeds 2 to 10
+   * - F2
+     - serious
+     - The slice's port buffers stood next to the logic, up to 145 um from
+       their pins, and the top's sign-off read 0.39 ns of slew at 120
+       partition outputs against the 0.32 ns limit.
+     - Each port's own buffer is moved to its pin before the repair after
+       global placement; the views' output pins fell from 33 fF to under
+       1 fF.
+     - the top's sign-off, ``electrical``

@@ -68,7 +68,10 @@ Partition ports
 
 Every partition runs on ``core_clk`` alone. Its reset input ``core_rst_n`` is
 synchronous and low active, driven by a register in the top for each
-partition. Every partition output comes from a register, and every partition
+partition. That register is cleared asynchronously by the top's reset level
+and set at the first edge after the level rises, so a partition enters reset
+with the top, even with the clock stopped, and leaves it one edge after the
+readies rise. Every partition output comes from a register, and every partition
 input is driven by a register in the top, so no combinational path crosses a
 partition boundary or the station band.
 
@@ -244,8 +247,9 @@ so it does not matter if they release one edge apart. The stations' own
 registers leave reset one edge after the readies rise, so an entry accepted at
 that edge is kept.
 
-Every flip-flop except synchroniser first stages and reset synchronisers is a
-scan flip-flop, with a synchronous reset where it needs one, because no ASAP7
+Every flip-flop except synchroniser first stages, reset synchronisers and the
+top's seven reset registers (control, stations, four slices and the border
+store) is a scan flip-flop, with a synchronous reset where it needs one, because no ASAP7
 scan flip-flop has an asynchronous reset. The alarm synchroniser's second stage
 and the ``sens_alarm`` output register have no reset, so an alarm that rises
 during a core reset still reaches the pin within 6 cycles. Chains stay within one clock domain. Clock gates are

@@ -1,8 +1,9 @@
 Trembler-LB scan shift test
 ===========================
 
-Every flip-flop of Trembler-LB except the synchroniser first stages and the
-reset synchronisers is a scan flip-flop (``SDFHx``\ *n*), stitched after
+Every flip-flop of Trembler-LB except the synchroniser first stages, the
+reset synchronisers and the top's seven reset registers, which are cleared
+asynchronously, is a scan flip-flop (``SDFHx``\ *n*), stitched after
 placement into chains that run from ``scan_in[i]`` to ``scan_out[i]``. The
 shift test simulates the stitched netlist of a level with the kit's cells,
 shifts a pseudo-random pattern through every chain at once and fails on any

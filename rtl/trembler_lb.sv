@@ -243,12 +243,22 @@ module trembler_lb
   );
 
   // core_rst_level gates the readies at the ports; every partition and the
-  // control logic take registered copies of it
-  always_ff @(posedge core_clk) begin
-    control_rst_n_q <= core_rst_level;
-    station_rst_n_q <= core_rst_level;
-    slice_rst_n_q <= {4{core_rst_level}};
-    border_rst_n_q <= core_rst_level;
+  // control logic take registered copies of it, which assert with it at
+  // once and release at the next edge, so that no partition leaves reset
+  // before the level has been low (the partitions' assertions hold from
+  // their reset on)
+  always_ff @(posedge core_clk or negedge core_rst_level) begin
+    if (!core_rst_level) begin
+      control_rst_n_q <= 1'b0;
+      station_rst_n_q <= 1'b0;
+      slice_rst_n_q <= '0;
+      border_rst_n_q <= 1'b0;
+    end else begin
+      control_rst_n_q <= 1'b1;
+      station_rst_n_q <= 1'b1;
+      slice_rst_n_q <= '1;
+      border_rst_n_q <= 1'b1;
+    end
   end
 
   // the stations' registers are reset from the level's assertion until the

@@ -37,7 +37,7 @@ ENGINE_ORDER = [0, 2, 1, 3]
 NORTH_PORTS = ["reg_*", "sens_clk", "sens_rst_n", "sens_alarm", "core_rst_n",
                "test_mode", "scan_en", "scan_in*", "scan_out*"]
 PLAIN_FLOPS = [("DFFHQN*", "*stage1_q*"), ("DFFLQN*", "*stage1_q*"),
-               ("DFFASRHQN*", "*reset_sync*")]
+               ("DFFASRHQN*", "*reset_sync*"), ("DFFASRHQN*", "*rst_n_q*")]
 
 
 class Box:

@@ -1,6 +1,7 @@
 # Testbench runs in Verilator, from the repository's root:
 #   make -f tb/bench.mk bench-verilator    every run that design.json lists
 #   make -f tb/bench.mk bench-lanes16      the workload run with LANES = 16 in every slice
+#   make -f tb/bench.mk bench-start-states the workload from random start values, seeds 2 to 10
 #   make -f tb/bench.mk bench-run ARGS="+test=corner"
 
 BENCH_DIR ?= build/bench
@@ -15,9 +16,7 @@ TB_FILES := tb/trembler_model.sv tb/bench_stimulus.sv tb/trembler_lb_tb.sv
 BENCH_FILES = $(RTL_FILES) tb/sensor_stim_pkg.sv $(MODEL_FILES) $(TB_FILES)
 
 # the sign-off build: assertions on (Verilator's default), random start values, and
-# Verilator's random seed 1 at run time. With +verilator+rand+reset+2 most other seeds
-# start a partition's registered reset high and trip RTL assertions before the first
-# reset (tb/README.rst, known misses).
+# Verilator's random seed 1 at run time
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top trembler_lb_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 0
@@ -39,7 +38,7 @@ $(BENCH_DIR)/verilator/sim: $(BENCH_FILES)
 define run_bench
 	@name=$$(echo "$(2)" | tr -d '+' | tr '~' ','); log=$(BENCH_DIR)/$(3)$$name.log; \
 	start=$$(date +%s%N); \
-	$(1) +verilator+seed+$(RUN_SEED) $$(echo "$(2)" | tr '~' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	$(1) +verilator+seed+$(or $(4),$(RUN_SEED)) $$(echo "$(2)" | tr '~' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$name ($$seconds s)"; \
@@ -52,6 +51,13 @@ bench-verilator: $(BENCH_DIR)/verilator/sim
 	@rm -f $(BENCH_DIR)/failed
 	$(foreach run,$(BENCH_RUNS),$(call run_bench,$(BENCH_DIR)/verilator/sim,$(run),)$(newline))
 	@test ! -f $(BENCH_DIR)/failed
+
+# the workload from random start values of every flop, one start per seed
+START_SEEDS ?= 2 3 4 5 6 7 8 9 10
+bench-start-states: $(BENCH_DIR)/verilator/sim
+	@rm -f $(BENCH_DIR)/start-failed
+	$(foreach seed,$(START_SEEDS),$(call run_bench,$(BENCH_DIR)/verilator/sim +verilator+rand+reset+2,+test=workload~+start=$(seed),start-,$(seed))$(newline))
+	@test ! -f $(BENCH_DIR)/start-failed
 
 bench-run: $(BENCH_DIR)/verilator/sim
 	$(BENCH_DIR)/verilator/sim +verilator+seed+$(RUN_SEED) $(ARGS) +period_ns=$(PERIOD_NS)

@@ -875,12 +875,14 @@ module trembler_lb_tb;
   always @(flt_req_ready) check_edge_aligned("flt_req_ready");
   always @(flt_rbeat_valid) check_edge_aligned("flt_rbeat_valid");
 
-  // control outputs are never unknown once the first reset has acted
+  // control outputs are never unknown once the first reset has acted, and
+  // rbeat_last, a payload field, whenever rbeat_valid is high
   bit x_check_on = 0;
   always @(negedge core_clk) begin
     if (x_check_on) begin
       for (int k = 0; k < 4; k++)
-        if ($isunknown({rreq_ready[k], wbeat_ready[k], rbeat_valid[k], rbeat_last[k]}))
+        if ($isunknown({rreq_ready[k], wbeat_ready[k], rbeat_valid[k]}) ||
+            (rbeat_valid[k] !== 1'b0 && $isunknown(rbeat_last[k])))
           report_error($sformatf("eng%0d control output unknown: rreq_ready %b wbeat_ready %b rbeat_valid %b rbeat_last %b",
                                  k, rreq_ready[k], wbeat_ready[k], rbeat_valid[k], rbeat_last[k]));
       if ($isunknown({flt_req_ready, flt_rbeat_valid, reg_ack, sens_alarm}))
@@ -1050,12 +1052,27 @@ module trembler_lb_tb;
   real alarm_changed_at = 0.0;
   bit alarm_check_on = 0;
   bit alarm_failed = 0;
+  bit alarm_waiting = 0;
+  real alarm_latency_ns = 0.0;
+  int alarm_latencies = 0;
   always @(posedge sens_clk) begin
     if (sensor_stim_pkg::alarm !== sensor_alarm_out) begin
       sensor_alarm_out = sensor_stim_pkg::alarm;
       alarm_changed_at = $realtime;
       alarm_failed = 0;
-      if (alarm_check_on) alarm_checks++;
+      if (alarm_check_on) begin
+        alarm_checks++;
+        alarm_waiting = 1;
+      end
+    end
+  end
+
+  // alarm latency, from the sensor's edge to the pin, in core cycles
+  always @(sens_alarm) begin
+    if (alarm_waiting && sens_alarm === sensor_alarm_out) begin
+      alarm_waiting = 0;
+      alarm_latencies++;
+      if ($realtime - alarm_changed_at > alarm_latency_ns) alarm_latency_ns = $realtime - alarm_changed_at;
     end
   end
 
@@ -1067,6 +1084,21 @@ module trembler_lb_tb;
                              core_rst_n ? "" : " (core reset asserted)"));
       alarm_failed = 1;
     end
+  end
+
+  // The design's assertions hold from the first core reset on: before it
+  // every flop may start at any value, the partitions' reset registers too.
+  // They are off until the first core_clk edge after core_rst_n first falls,
+  // and on from the falling edge after it. The partitions' resets assert with
+  // the core reset at once (trembler_lb.sv); but a simulator's model of an
+  // asynchronous clear waits for a falling edge, so a reset level that starts
+  // low from a random start clears its registers only at that first edge.
+  initial begin : assertions_from_reset
+    $assertoff(0, dut);
+    @(negedge core_rst_n);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    $asserton(0, dut);
   end
 
   // resets
@@ -2574,6 +2606,9 @@ module trembler_lb_tb;
     sensor_stim_pkg::alarm = 1'b0;
     #(3.0 * sens_period);
     new_frame();
+
+    if (alarm_latencies == 0) report_error("no alarm change reached sens_alarm, so its latency is unmeasured");
+    else $display("FIGURE alarm_latency_cycles %0d", $rtoi($ceil(alarm_latency_ns / core_period - 0.001)));
   endtask
 
   // register map
