@@ -86,9 +86,10 @@ set_input_delay {*}$core -min 0 $test_ports
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 4 -setup -from $test_ports -to [get_clocks core_clk]
   set_multicycle_path 3 -hold -from $test_ports -to [get_clocks core_clk]
-  # the sens_clk scan flops see scan_en only in shift, at 10 ns; without
-  # this the 20 ns clock gave the flow false hold misses of about 57 ns
-  set_false_path -hold -from $test_ports -to [get_clocks sens_clk]
+  # the sens_clk scan flops see scan_en only in shift, where both clocks run
+  # at 10 ns; against the 20 ns clock the flow paired unrelated edges, with
+  # false hold misses of about 57 ns and setup misses of 66 ps
+  set_false_path -from $test_ports -to [get_clocks sens_clk]
 }
 
 
