@@ -51,9 +51,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# routing up to the level's top layer, repair on extracted wires, then
-# plain fillers: decaps, put in after the wires, can break spacing to them
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M1 -top_routing_layer $(MAX_ROUTING_LAYER) \
+# routing from M2 up to the level's top layer, repair on extracted wires,
+# then plain fillers: decaps, put in after the wires, can break spacing to
+# them. A router wire on M1 over a cell's pin can leave the cell's V0 narrower
+# than the M1 above it (V0.M1.AUX.3, which stock blocks never break), so
+# pins are reached from M2 only.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
   -or_seed $(OR_SEED) -drc_report_iter_step 5 -verbose 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
