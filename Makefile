@@ -94,9 +94,11 @@ SIGNOFF_STEPS = $(foreach level,$(PARTITIONS),route-$(level) abstract-$(level) s
   route-trembler_lb signoff-trembler_lb \
   $(addprefix scan-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) flat-timing
 
+# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv,
+# after a change that moves them
 define signoff_level
 signoff-$(1):
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
