@@ -161,6 +161,7 @@ if {[catch { link_design -no_black_boxes $top }] || [catch { get_cells -quiet * 
   finish
 }
 
+set partition_instances {}
 foreach partition $partitions {
   set instances [get_cells -quiet -filter "ref_name == $partition" *]
   if {![llength $instances]} { fail "$top holds no instance of $partition" }
@@ -303,6 +304,163 @@ if {$listed != [llength $unread] + [llength $unconstrained]} {
   fail "check_setup counts $listed unconstrained endpoints, and lists [expr {[llength $unread] + [llength $unconstrained]}]"
 } elseif {[llength $unconstrained]} {
   fail "[llength $unconstrained] unconstrained endpoints"
+}
+
+
+# insertion delay and port skew of the core clock
+
+# a register's arrival is taken midway between early and late, as the port
+# budgets count it; memories and other macros are no sinks of the tree
+set skew_clock core_clk
+puts "\nclock arrival of $skew_clock (ns)"
+set arrivals {}
+set stopped 0
+foreach pin [all_registers -rise_clock $skew_clock -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $memories || [get_property $cell is_macro]} continue
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set number {(-?[0-9.]+)}
+  if {[regexp "\\($skew_clock \\^\\) r $number:$number" $text -> early late]
+      || [regexp "\\($skew_clock \\^\\) r \\S+ f $number:$number" $text -> early late]} {
+    dict set arrivals [get_full_name $cell] [expr {($early + $late) / 2.0}]
+  } else {
+    incr stopped
+  }
+}
+if {$stopped} { fail "$stopped $skew_clock registers have no propagated arrival" }
+
+# the instance that holds a cell, empty for the top's own
+set instances [concat {*}[dict values $partition_instances]]
+proc owner {name} {
+  foreach instance $::instances {
+    if {[string first $instance/ $name] == 0} { return $instance }
+  }
+  return ""
+}
+
+# registers of one owner on a data path from the sources or to the sinks
+proc port_registers {sources sinks instance} {
+  global arrivals
+  set names {}
+  if {[llength $sources]} {
+    foreach pin [get_fanout -from $sources -flat -endpoints_only] {
+      if {![get_property $pin is_register_clock]} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+    }
+  }
+  if {[llength $sinks]} {
+    foreach pin [get_fanin -to $sinks -flat -startpoints_only] {
+      if {[get_property $pin is_port]} continue
+      lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lsort -unique [lmap name $names {
+    if {![dict exists $arrivals $name] || [owner $name] ne $instance} continue
+    set name
+  }]
+}
+
+# mean, minimum and maximum arrival of a group, or a failure if it is empty
+proc arrival_group {label names} {
+  global arrivals skew_clock mode corner
+  if {![llength $names]} {
+    fail "$label: no $skew_clock register found"
+    return {}
+  }
+  set times [lmap name $names { dict get $arrivals $name }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "flat: arrival %s %s %s %s mean %.4f min %.4f max %.4f count %d" \
+    $skew_clock $mode $corner $label [expr {$mean / 1000}] [expr {$low / 1000}] [expr {$high / 1000}] [llength $times]]
+  return [list $mean $low $high]
+}
+
+# the bar for registers on port paths on ASAP7 is 5% of the period or 30 ps,
+# whichever is larger; the tree is the same in every mode, so the shortest
+# period that the specification gives the clock holds in shift too
+proc specified_periods {file clock} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set periods {}
+  if {[regexp -line {^\s*include\s*=\s*(.*)$} $text -> value]} {
+    foreach included [regexp -all -inline {[^",\[\]\s]+} $value] {
+      lappend periods {*}[specified_periods [file join $::root $included] $clock]
+    }
+  }
+  set section ""
+  foreach line [concat [split $text \n] {[end]}] {
+    if {[regexp {^\s*\[\[?([^\]]+)\]\]?\s*$} $line -> next]} {
+      if {$section eq "timing.clock" && $period ne ""} {
+        foreach name $names {
+          if {[string match $name $clock]} { lappend periods [expr {$period * 1000}] }
+        }
+      }
+      set section $next
+      set names {}
+      set period ""
+    } elseif {[regexp {^\s*name\s*=\s*(.*)$} $line -> value]} {
+      set names [regexp -all -inline {[^",\[\]\s]+} $value]
+    } elseif {[regexp {^\s*period_ns\s*=\s*([0-9.]+)} $line -> value]} {
+      set period $value
+    }
+  }
+  return $periods
+}
+set period [get_property [get_clocks $skew_clock] period]
+set period [tcl::mathfunc::min $period {*}[specified_periods $toml $skew_clock]]
+set skew_bar [expr {max(0.05 * $period, 30.0)}]
+set bar_source [format "%s of the %.4f ns period" \
+  [expr {0.05 * $period >= 30.0 ? "5%" : "the 30 ps floor, over 5%"}] [expr {$period / 1000}]]
+
+# a tighter bar may be given to see the check fail; a looser one is refused
+set tighter [setting FLAT_SKEW_BAR_NS ""]
+if {$tighter ne ""} {
+  if {![string is double -strict $tighter] || $tighter * 1000 > $skew_bar} {
+    fail "FLAT_SKEW_BAR_NS $tighter is not below the sign-off bar [format %.4f [expr {$skew_bar / 1000}]] ns"
+  } else {
+    set bar_source [format "FLAT_SKEW_BAR_NS, below the sign-off bar %.4f ns" [expr {$skew_bar / 1000}]]
+    set skew_bar [expr {$tighter * 1000}]
+  }
+}
+
+arrival_group "all registers" [dict keys $arrivals]
+
+if {![llength $instances]} {
+  puts "flat: port skew $mode $corner none, $top has no partitions"
+} else {
+  set partition_inputs [get_pins -quiet -filter "direction == input" [lmap instance $instances { format %s/* $instance }]]
+  set partition_outputs [get_pins -quiet -filter "direction == output" [lmap instance $instances { format %s/* $instance }]]
+  set stations [port_registers $partition_outputs $partition_inputs ""]
+  set station_arrival [arrival_group "top port registers" $stations]
+  set port_group $stations
+  set port_arrivals {}
+  foreach instance $instances {
+    set inputs [get_pins -quiet -filter "direction == input" $instance/*]
+    set outputs [get_pins -quiet -filter "direction == output" $instance/*]
+    set names [port_registers $inputs $outputs $instance]
+    dict set port_arrivals $instance [arrival_group "$instance port registers" $names]
+    lappend port_group {*}$names
+  }
+
+  puts [format "flat: port skew bar %s %s %.4f ns, %s" $mode $corner [expr {$skew_bar / 1000}] $bar_source]
+  dict for {instance arrival} $port_arrivals {
+    if {![llength $arrival] || ![llength $station_arrival]} {
+      puts "flat: port skew $mode $corner $instance unmeasured"
+      continue
+    }
+    set offset [expr {[lindex $arrival 0] - [lindex $station_arrival 0]}]
+    puts [format "flat: port skew %s %s %s %+.4f ns" $mode $corner $instance [expr {$offset / 1000}]]
+    if {abs($offset) > $skew_bar} {
+      fail [format "port registers of %s are %+.4f ns from the mean arrival of the top's port registers, over the bar %.4f ns" \
+        $instance [expr {$offset / 1000}] [expr {$skew_bar / 1000}]]
+    }
+  }
+  if {[llength $port_group]} {
+    set times [lmap name $port_group { dict get $arrivals $name }]
+    puts [format "flat: port spread %s %s %.4f ns over %d registers" $mode $corner \
+      [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) / 1000}] [llength $times]]
+  }
 }
 
 
