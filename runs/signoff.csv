@@ -1,8 +1,37 @@
 name,figure,value
-ctx_slice,cell_area_um2,5907.42
+border_store,bench_alarm_latency_cycles,3
+border_store,bench_engine_latency_cycles,11
+border_store,bench_engine_single_beat_cycles,64
+border_store,bench_engine_stream_cycles,64
+border_store,bench_filter_latency_cycles,6
+border_store,bench_superblock_cycles,32
+border_store,cell_area_um2,3338.69
+border_store,core_area_um2,59439.7
+border_store,die_area_um2,59439.7
+border_store,excepted_endpoints,0
+border_store,exceptions,4
+border_store,hold_slack_ns,0.006861
+border_store,period_ns,0.8889
+border_store,power_mw,94.2037
+border_store,setup_slack_ns,0.152599
+border_store,synth_cells,11137
+border_store,timed_endpoints,27498
+border_store,wire_length_um,557086
+ctx_slice,bench_alarm_latency_cycles,3
+ctx_slice,bench_engine_latency_cycles,11
+ctx_slice,bench_engine_single_beat_cycles,64
+ctx_slice,bench_engine_stream_cycles,64
+ctx_slice,bench_filter_latency_cycles,6
+ctx_slice,bench_superblock_cycles,32
+ctx_slice,cell_area_um2,5927.86
 ctx_slice,core_area_um2,13899.8
 ctx_slice,die_area_um2,13899.8
-ctx_slice,hold_slack_ns,0.008334
+ctx_slice,excepted_endpoints,0
+ctx_slice,exceptions,4
+ctx_slice,hold_slack_ns,0.007449
 ctx_slice,period_ns,0.8889
-ctx_slice,power_mw,72.8636
-ctx_slice,setup_slack_ns,0.045032
+ctx_slice,power_mw,73.0594
+ctx_slice,setup_slack_ns,0.056935
+ctx_slice,synth_cells,25284
+ctx_slice,timed_endpoints,41732
+ctx_slice,wire_length_um,286133
