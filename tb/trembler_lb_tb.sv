@@ -2181,6 +2181,21 @@ module trembler_lb_tb;
     rbeat_block[2] = 0;
     for (int g = 8; g < 64; g++) push_write(2, random_beat(g));
     wait_idle();
+
+    // writes to columns that a long read has passed or never reads go on one a cycle
+    id = push_read(3, make_read(0, 60, 256, 0));
+    wait_accepted(3, id);
+    wait_cycles(24);
+    write_cycles[3].delete();
+    for (int i = 0; i < 16; i++) push_write(3, random_beat(i < 8 ? 60 + i % 4 : i % 4));
+    wait_idle();
+    span = write_cycles[3][15] - write_cycles[3][0] + 1;
+    if (span != 16)
+      report_error($sformatf("eng3: 16 write beats to columns 240 to 255 and 0 to 15 during a read of columns 0 to 239 that had passed column 15 were accepted in %0d cycles, not 16",
+                             span));
+    if (last_valid_of[key(3, id)] < write_cycles[3][15] + 12)
+      report_error($sformatf("eng3: the 60-beat read ended at cycle %0d, before the writes beside it (last accepted at cycle %0d)",
+                             last_valid_of[key(3, id)], write_cycles[3][15]));
     new_frame();
 
     // one-beat reads on every port at once
@@ -2213,7 +2228,37 @@ module trembler_lb_tb;
       wait_idle(40000);
     end
     set_traffic(0, 0);
+    filter_full_path();
     ordering_cases('{1, 2, 4, 5, 6}, '{0, 0, 0, 0, 0});
+  endtask
+
+  // Six filter reads taken back to back and then held at the port fill the output
+  // station, the read queue's output register and its three spares. Four reads before
+  // them move the spares' write pointer by one, so over three rounds the spares fill
+  // from each of their three entries.
+  task automatic filter_full_path();
+    int column;
+    int batch [2] = '{4, 6};
+    set_traffic(0, 0);
+    for (int c = 16; c < 48; c++)
+      for (int p = 0; p < 2; p++) void'(push_filter(1, p, c, random_row_data()));
+    wait_idle();
+    column = 16;
+    for (int round = 0; round < 3; round++) begin
+      foreach (batch[n]) begin
+        filter_stall = 100;
+        for (int i = 0; i < batch[n]; i++) begin
+          void'(push_filter(0, i % 2, column));
+          column++;
+        end
+        wait_cycles(30);
+        if (filter_expected.size() != batch[n])
+          report_error($sformatf("flt: %0d of %0d reads held at the port, the case needs all of them",
+                                 filter_expected.size(), batch[n]));
+        filter_stall = 0;
+        wait_idle();
+      end
+    end
   endtask
 
   // an access in the first cycle after a core reset
