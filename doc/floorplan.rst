@@ -65,6 +65,54 @@ so the outline grew from the planned 530 x 212 to keep 52% in the slices and
 the sensor at the centre. The border store, whose width the centred sensor
 fixes, starts well below 52%, and its spare area widens its logic channels.
 
+Outline at RTL freeze
+---------------------
+
+The outline above was sized from the first synthesis. At RTL freeze the
+partitions are sized again from their final cell areas, those of the routed
+layouts that sign-off measured (``runs/signoff.csv``, 2026-12-24): a slice
+holds 5,927.9 of cells and 1,872.6 of memories, the border store 3,338.7 of
+cells and 14,045 of memories. The derivation keeps the 2.5:1 die, the band,
+the channels and the sensor column, and puts the sensor at the die's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - slice area at 52%
+     - 15,001 um\ :sup:`2`
+     - 7,800.5 / 0.52
+   * - west half
+     - 4 *w* + 37.152
+     - four slices, three 6.048 channels, the 3.008 gap and half the
+       32 um sensor column
+   * - die
+     - *W* = 8 *w* + 74.304 = 2.5 *H*
+     - centred sensor, 2.5:1
+   * - die height
+     - 246.24
+     - *w* (*H* - 28.08) = 15,001 gives *H* = 248.0, rounded down to
+       114 x 2.16
+   * - slice outline
+     - 68.688 x 218.16
+     - 15,001 / 218.16 = 68.76, rounded down to 159 x 0.432; 52.1%
+   * - die width
+     - 623.808
+     - 8 x 68.688 + 74.304, 1,444 x 0.432 (2.53:1); the sensor's centre
+       at 311.904 stays on the M5 grid
+   * - border store outline
+     - 292.896 x 218.16
+     - the east half less the sensor column and gap; 27.2% with its
+       memories
+
+The frozen outline is 623.808 x 246.24 um, 4% wider and 3% taller than the
+one routed so far. The slices' cells grew 10% from the first synthesis to
+routing (hold and port buffers, repair), which put the routed slices at 56.6%
+in their 65.664 um. The border store stays far below 52%, for the reason
+given above.
+
 Station band
 ------------
 
