@@ -98,3 +98,36 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 39,804
      - 599.616 x 239.76
      - ``2026-12-24-trembler_lb-route.rst``
+   * - 2026-12-24
+     - ``ctx_slice``
+     - second route, whole sign-off
+     - +56.9
+     - 0
+     - +7.4 at FF
+     - none short of tracks
+     - 0
+     - 34,246
+     - 65.664 x 211.68
+     - ``2026-12-24-first-pass.rst``
+   * - 2026-12-24
+     - ``border_store``
+     - second route, whole sign-off
+     - +152.6
+     - 0
+     - +6.9 at FF
+     - none short of tracks
+     - 0
+     - 19,157
+     - 280.8 x 211.68
+     - ``2026-12-24-first-pass.rst``
+   * - 2026-12-24
+     - ``trembler_lb``
+     - second route, whole sign-off
+     - +42.5
+     - 0
+     - +9.6 at FF
+     - 1 edge
+     - 0
+     - 38,160
+     - 599.616 x 239.76
+     - ``2026-12-24-first-pass.rst``

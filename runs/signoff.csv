@@ -35,3 +35,22 @@ ctx_slice,setup_slack_ns,0.056935
 ctx_slice,synth_cells,25284
 ctx_slice,timed_endpoints,41732
 ctx_slice,wire_length_um,286133
+trembler_lb,bench_alarm_latency_cycles,3
+trembler_lb,bench_engine_latency_cycles,11
+trembler_lb,bench_engine_single_beat_cycles,64
+trembler_lb,bench_engine_stream_cycles,64
+trembler_lb,bench_filter_latency_cycles,6
+trembler_lb,bench_superblock_cycles,32
+trembler_lb,cell_area_um2,5166.16
+trembler_lb,core_area_um2,143764
+trembler_lb,die_area_um2,143764
+trembler_lb,excepted_endpoints,464
+trembler_lb,exceptions,18
+trembler_lb,hold_slack_ns,0.009599
+trembler_lb,max_delays_ns,3.7778
+trembler_lb,period_ns,0.8889
+trembler_lb,power_mw,397.811
+trembler_lb,setup_slack_ns,0.042517
+trembler_lb,synth_cells,19206
+trembler_lb,timed_endpoints,41710
+trembler_lb,wire_length_um,287665
