@@ -336,6 +336,63 @@ the bench, rather than from reading the plan.
        1 fF.
      - the top's sign-off, ``electrical``
 
+Findings of the closure pass
+----------------------------
+
+These came from reading the first pass's layouts and records against the
+requirements, before the second floorplan was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The outline at RTL freeze was sized from the routed cell area, which
+       holds the hold and port buffers that repair adds later, and would
+       have started the slices near 47.5% against the required 52%.
+     - Each partition is sized from its starting area, the scan-swapped
+       synthesized netlist with taps, tie cells and macros
+       (``doc/floorplan.rst``, Outline at RTL freeze).
+     - floorplan check, start utilization 51 to 53%: 52.0% and 51.8% in the
+       release 1.0 run
+   * - C2
+     - serious
+     - The routed design carried 4,882 hold buffers a slice, 3,834 in the
+       border store and about 12,300 at the top. Most sat on scan links
+       whose neighbouring flip-flops hung on different gated branches, and on
+       the top's port inputs.
+     - The chains are restitched in clock-tree order after the tree is built
+       (``flow/common/scan_order.tcl``) and the kit's hold delay cells are
+       freed around the hold repairs (``flow/common/hold_cells.tcl``).
+     - ``runs/2026-12-24-hold-buffers.rst``; release 1.0 run: 1,381, 2,480
+       and 8,464 buffers, hold +10.1, +13.0 and +10.6 ps at FF
+   * - C3
+     - moderate
+     - The flow's four-cycle multicycle on ``test_mode`` and ``scan_en`` had
+       no proof.
+     - The scan shift test asserts that neither changes within four core
+       cycles of a capture or of a change of the other.
+     - ``make scan-<level>`` (protocol PASS at every level in the release
+       1.0 run); ``make scan-early-enable-ctx_slice`` fails it, as it must
+   * - C4
+     - low
+     - The committed layout pictures showed wires only, so macros, partition
+       outlines, the sensor's halo and cell density could not be seen.
+     - A placed picture per level with macros, outlines and halo, and a small
+       routed picture of the top for the README.
+     - ``runs/<level>_place.png``, ``runs/trembler_lb_route.png``
+   * - C5
+     - low
+     - The figures in the open items were older than the README's.
+     - ``signoff/pending`` holds only true misses with today's figures.
+     - ``signoff/pending``, one row
+
 Review of the second floorplan
 ------------------------------
 

@@ -278,9 +278,10 @@ Power
 Each partition has M1 and M2 rails on every other row boundary (0.018 wide,
 0.54 pitch), M5 straps (0.12 wide, 5.4 pitch) that also cross the memories and
 meet their M4 supply bars, denser M5 straps every 1.08 um over each memory's
-supply bars (without them the slice dropped 1.19% at its register files,
-against its 1% share; with them 0.43%), and M6 straps (0.288 wide, 5.4 pitch) that are the
-partition's supply pins.
+supply bars, and M6 straps (0.288 wide, 5.4 pitch) that are the partition's
+supply pins. On an earlier layout the slice dropped 1.19% at its register
+files without the denser straps, against its 1% share, and 0.43% with them.
+In the release run (``runs/2026-12-24-release-1.0.rst``) it dropped 0.46%.
 
 The top has the same rails and M5 and M6 straps in the band and the column,
 M7 straps (0.544 wide, 5.4 pitch) over the whole die that meet the

@@ -9,21 +9,23 @@ register, sensor, reset and test ports leave on the north edge. This page
 gives what the chip team needs to place, supply, clock and time the block.
 
 The outline, placement, pins and supply below are those of the current
-floorplan (``doc/floorplan.rst``). This floorplan has been laid out but not
-yet signed off, so every figure that a layout or sign-off run gives (slacks,
-clock arrival, IR drop, cell and chain counts) is either marked as from the
-first floorplan, ``runs/2026-12-24-first-pass.rst``, on a die of 599.616 x
-239.76 um with another bump plan, or left to be measured by the release run.
+floorplan (``doc/floorplan.rst``). Every figure that a layout or sign-off run
+gives (slacks, clock arrival, IR drop, cell and chain counts) is that of the
+release run (``runs/2026-12-24-release-1.0.rst``), one ``make signoff`` from
+a clean clone of commit ``b550ca1`` followed by ``signoff run --release`` on
+each level. Its results and what stays open are given at the end of this
+page.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/<level>`` from
 the routed layouts and reads each one back (``make handoff-check``). None of
-them is committed. ``runs/2026-12-24-handoff.rst`` records the last run,
-on the layouts of the first floorplan. ``make signoff`` runs ``make handoff``
-among its checks, so the release run writes the views of the current
-floorplan.
+them is committed. ``make signoff`` runs both among its checks. In the
+release run (``runs/2026-12-24-release-1.0.rst``) they wrote the views of the
+current floorplan, and all 14 read-back checks passed.
+``runs/2026-12-24-handoff.rst`` describes how the views are written, from an
+earlier run on the layouts of the first floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +78,8 @@ level's own registers.
 
 The GDS of the top contains the partitions' layouts. The memories and the
 sensor are abstracts with no layout, and their cells are empty in the GDS.
-On the first floorplan the layouts reached 0.023 um past the die area at the
-north and south edges, where the standard cells' rails and wells end.
+In the release run the GDS of every level reached 0.023 um past the die area
+at the north and south edges, where the standard cells' rails and wells end.
 
 Outline and placement
 ---------------------
@@ -211,7 +213,9 @@ in both directions.
 
 The counts are those of the bump feed points in
 ``signoff/trembler_lb.sources.toml``, which ``make check-bump-sources`` holds
-to the layout.
+to the layout. In the release run (``runs/2026-12-24-release-1.0.rst``) that
+check passed, and sign-off's ``ir`` fed VDD at 378 points, VSS at 420 and
+``VDD_SENSOR`` at 18.
 
 ``VDD_SENSOR`` is the sensor's own net at core voltage. Its two sites feed it
 instead of VDD through three M9 straps 1.2 um wide at x = 268.888, 273.888
@@ -226,30 +230,32 @@ top alone. The sign-off analysis takes 1.5 mW for each 64x64 memory, 3 mW
 for each 256x128, 1 mW for each 256x32 and 0.3 mW for the sensor, and feeds
 each bump as points on the M9 straps under its pad.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop in the release run
    :header-rows: 1
 
    * - level
      - share
-     - first floorplan, ``runs/2026-12-24-first-pass.rst``: VDD, VSS,
-       ``VDD_SENSOR``
-     - current floorplan
+     - VDD
+     - VSS
+     - ``VDD_SENSOR``
    * - ``ctx_slice``
      - 1%
-     - 0.43%, 0.46%
-     - to be measured by the release run
+     - 0.44%
+     - 0.46%
+     -
    * - ``border_store``
      - 1%
-     - 0.54%, 0.52%
-     - to be measured by the release run
+     - 0.58%
+     - 0.67%
+     -
    * - ``trembler_lb``
      - 2%, ``VDD_SENSOR`` 2%
-     - 1.17%, 1.33%, 0.04%
-     - to be measured by the release run
+     - 1.20%
+     - 0.96%
+     - 0.02%
 
-The first floorplan's top had a 50 um bump pitch over the border store and
-the column. Its figures show the margin that the shares left there, not the
-drop of the current bump plan.
+The top's worst points lie at the border store (VDD, 8.42 mV) and at slice 2
+(VSS, 6.73 mV).
 
 Clocks, modes and resets
 ------------------------
@@ -279,34 +285,34 @@ with both clocks at 10 ns as the scan shift clocks.
 The tree balances the band's port registers and the partitions' port
 registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
 
-.. list-table:: Clock arrival from the ``core_clk`` pin
+.. list-table:: Clock arrival in the release run
    :header-rows: 1
 
    * - figure
      - SS
      - FF
-     - run
-   * - mean at the top's port registers
-     - 361.6 ps
-     - 215.0 ps
-     - first floorplan, ``make flat-timing`` of
-       ``runs/2026-12-24-first-pass.rst``
-   * - mean and latest over every register
-     - 388.3 ps, 414.3 ps
-     - 235.4 ps, 256.0 ps
+     - source
+   * - ``core_clk``, mean at the top's port registers
+     - 373.5 ps
+     - 217.3 ps
+     - ``make flat-timing``
+   * - ``core_clk``, mean and latest over every register
+     - 373.1 ps, 385.9 ps
+     - 224.2 ps, 235.5 ps
      - same
-   * - partitions' port registers after the top's
-     - +29.0 to +37.5 ps
-     - +23.6 to +26.7 ps
+   * - each partition copy's port registers, from the top's mean
+     - -2.7 to +2.1 ps
+     - +4.1 to +9.9 ps
      - same
+   * - a partition's own tree, mean at its port registers from its
+       ``core_clk`` pin
+     - slice 248.2 ps, border store 243.6 ps
+     - 150.7 ps, 145.0 ps
+     - the partitions' sign-off
    * - ``sens_clk``, mean at its registers
-     - 115.0 ps
-     - 73.1 ps
-     - first floorplan, top sign-off
-   * - every figure above, current floorplan
-     -
-     -
-     - to be measured by the release run
+     - 107.8 ps
+     - 66.7 ps
+     - the top's sign-off
 
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. While ``core_rst_n`` is asserted every
@@ -374,7 +380,17 @@ time and wire must cover any lead of its clock over the block's mean arrival,
 plus the block's hold time. It must also capture the block's outputs with no
 hold time of its own past that edge, because the block's fastest output can
 change at the edge itself. The block's own timing met both at FF with 8 ps
-of hold uncertainty on the first floorplan.
+of hold uncertainty in the release run (``runs/2026-12-24-release-1.0.rst``).
+Meeting them costs the top hold buffers. Of its 8,464 hold buffers in the
+release run, 6,138 delay data from the engine and filter inputs (write beats,
+filter requests and left samples) to the port registers, and 2,263 lie on
+flip-flop to flip-flop paths, nearly all of them links of the top's own scan
+chains, which keep the order of placement. Both counts come from tracing each
+hold buffer of the final netlist back through buffers to its source
+(``scripts/hold_sources.py``). A minimum input delay above 0 would shorten
+the first group's delays, which was not tried. Chains in tree order removed
+most of the second group in a trial of the top
+(``runs/2026-12-24-top-scan-order.rst``), which is not part of release 1.0.
 
 The interface places these obligations on the neighbours:
 
@@ -405,11 +421,11 @@ run straight from the top's ports.
 
    * - ``scan_in`` and ``scan_out`` bits
      - chains
-     - flip-flops a chain, first floorplan
+     - flip-flops a chain
      - clock
    * - 8 *k* to 8 *k* + 7
      - slice *k*
-     - 1,236 or 1,237
+     - 1,388 or 1,389
      - ``core_clk``
    * - 32 to 39
      - border store
@@ -417,17 +433,17 @@ run straight from the top's ports.
      - ``core_clk``
    * - 40 to 47
      - top
-     - 972 or 973
+     - 971 or 972
      - ``core_clk``
    * - 48
      - top
      - 26
      - ``sens_clk``
 
-The chain lengths are those of the first floorplan's layouts
-(``runs/2026-12-24-first-pass.rst``). Since then the slice has gained 1,152
-registers for its above-left samples (commit ``793e3e2``), so its chains are
-longer, and the release run's chain files give the current lengths.
+The chain lengths are those of the chain files of the release run
+(``runs/2026-12-24-release-1.0.rst``), 58,069 scan flip-flops in all. In
+that run the scan shift test passed the 8 chains of each partition and all
+49 at the top.
 
 Every chain is non-inverting. The tester holds both resets inactive while
 shifting, sets ``test_mode`` and ``scan_en`` to 1 for shift and to 0 for
@@ -448,7 +464,9 @@ partition's own constraints time it. The committed budgets in
 ``constraints/<partition>_budget.sdc`` must cover what the script derives,
 and the partitions are built and signed off to them. The hand-off carries
 the derived budgets. Each partition's sign-off configuration repeats its
-committed budgets as port limits.
+committed budgets as port limits. In the release run
+(``runs/2026-12-24-release-1.0.rst``) ``make budget`` derived exactly the
+committed budgets below.
 
 .. list-table:: Committed budgets of ``ctx_slice`` (ps)
    :header-rows: 1
@@ -505,7 +523,7 @@ The flat timing reads every level's routed netlist and extracted parasitics
 it in both modes at SS and FF with the top's constraints, then measures the
 clock arrival at the port registers of every partition copy.
 
-.. list-table:: Worst slack (ps)
+.. list-table:: Worst slack in the release run (ps)
    :header-rows: 1
 
    * - run
@@ -513,72 +531,53 @@ clock arrival at the port registers of every partition copy.
      - ``func`` FF hold
      - ``shift`` SS setup
      - ``shift`` FF hold
-     - record
-   * - flat timing, first floorplan
-     - +14.36
-     - +7.43
-     - +68.71
-     - +7.43
-     - ``runs/2026-12-24-first-pass.rst``
-   * - ``ctx_slice`` sign-off, first floorplan
-     - +56.9
-     - +7.4
-     -
-     -
-     - same
-   * - ``border_store`` sign-off, first floorplan
-     - +152.6
-     - +6.9
-     -
-     -
-     - same
-   * - ``trembler_lb`` sign-off, first floorplan
-     - +42.5
-     - +9.6
-     -
-     -
-     - same
-   * - flat timing on the hand-off views, first floorplan
-     - +42.52
-     -
-     -
-     -
-     - ``runs/2026-12-24-handoff.rst``
-   * - ``ctx_slice``, chains in tree order and hold cells, first floorplan
-     - +50.0
-     - +10.9
-     -
-     -
-     - ``runs/2026-12-24-hold-buffers.rst``
-   * - ``border_store``, the same
-     - +135.0
-     - +15.2
-     -
-     -
-     - same
-   * - every level and the flat timing, current floorplan
-     - to be measured by the release run
-     -
+   * - flat timing
+     - +32.34
+     - +10.14
+     - +80.34
+     - +10.14
+   * - ``ctx_slice`` sign-off
+     - +34.7
+     - +10.1
+     - +7,110.4
+     - +10.1
+   * - ``border_store`` sign-off
+     - +213.8
+     - +13.0
+     - +7,224.3
+     - +13.0
+   * - ``trembler_lb`` sign-off
+     - +53.1
+     - +10.6
+     - +90.3
+     - +10.6
+   * - flat timing on the hand-off views
+     - +34.66
      -
      -
      -
 
 The flat timing of record counts the port delays from the mean over every
-register, the partitions' included, which was 27 ps later at SS than the
-mean at the top's port registers and so the stricter reference. The
+register, the partitions' included, which in the release run was 373.1 ps
+at SS, 0.4 ps earlier than the mean at the top's port registers. The
 hand-off constraints use the top's own registers, as the top's sign-off
-does. The memories have a typical view only, derated by 10%, so every figure
-through them is an estimate.
+does. The read-back times the hand-off views in ``func`` at SS only, with
+the hand-off's own extraction of each level rather than sign-off's
+parasitics, which the flat timing of record reads; the 2.3 ps between the
+two setup figures was not traced further. The
+memories have a typical view only, derated by 10%, so every figure through
+them is an estimate.
 
-Not signed off
---------------
+Open items
+----------
 
-The design is not signed off. On the first floorplan each level's whole
-sign-off run ended in SIGNOFF PASS, but these were separate runs and not one
-``make signoff`` from a clean checkout. The current floorplan has been laid
-out but not signed off. The open items stand in ``signoff/pending``, one row
-each, and are repeated here as they stood when this page was written, with
-the other gaps that this page depends on.
+In the release run (``runs/2026-12-24-release-1.0.rst``) one ``make
+signoff`` from a clean clone ended with every step passed: SIGNOFF PASS at
+every level, and the scan shift test, the floorplan check, the bump
+feed-point check, the hand-off read-back and the flat timing.
+
+The one open item stands in ``signoff/pending``. It concerns a
+configuration that is not built.
 
 .. list-table::
    :header-rows: 1
@@ -589,21 +588,14 @@ the other gaps that this page depends on.
      - with ``LANES`` set to 16, which is not the built configuration, a
        filtered one-beat read whose beat needs the column to its right takes
        two array slots, *n* beats in *n* + 1 cycles
-   * - run figures
-     - every slack, clock arrival, IR drop, cell count and chain length on
-       this page is from the first floorplan or to be measured by the release
-       run
-   * - hold cells at the top
-     - the top's repairs after the tree and after global routing take the
-       kit's hold cells, which ``runs/2026-12-24-hold-buffers.rst`` tried in
-       the partitions only; the release run is the first recorded top run
-       with them
-   * - placed cells
-     - 194,301 on the first floorplan against the specification's estimate
-       of about 113,000; sign-off's ``size`` check bounds the synthesized
-       cells only, so no row of ``signoff/pending`` holds this
-   * - DRC coverage
-     - each sign-off run on the first floorplan checked a sample of windows
-       (36 for each partition, 288 of 1,440 at the top)
-   * - sensor
-     - no GDS, so no DRC or LVS of the sensor itself
+
+The sign-off also leaves these limits, which are not open items:
+
+* ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
+  the border store and 242 of 1,210 at the top;
+* the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
+* the layouts hold 178,764 placed cells against the specification's
+  estimate of about 113,000, and sign-off's ``size`` check bounds the
+  synthesized cells only;
+* 8,464 of the top's 34,244 placed cells are hold buffers (see Port
+  timing), and the top's chains are not yet in tree order.

@@ -55,16 +55,17 @@ the locked sign-off limits hold as each level's ``cells``. Sign-off's
 ``size`` check allows the synthesized netlist 1.5 times as many (30,000,
 28,500 and 21,000). The layouts hold far more placed cells than planned,
 because the estimate left out the scan flip-flops' inverters, the above-left
-registers and the repair and hold buffers: on the first floorplan 34,246 a
-slice, 19,157 in the border store and 38,160 at the top, 194,301 in all
-(``runs/2026-12-24-first-pass.rst``), from 25,284, 11,137 and 19,206
-synthesized cells. Most of a slice is registers whose number the queues and
-pipeline fix: 9,886 of its 25,252 synthesised cells were flip-flops at the
-first synthesis, and the above-left copies of commit ``793e3e2`` added 1,152
-registers. The release run (``runs/2026-12-24-release-run.rst``) placed
-31,932 cells in each slice, 16,792 in the border store and 34,244 at the
-top, 178,764 in all, so these counts, not the planned ones, size the
-design.
+registers and the repair and hold buffers. The release run
+(``runs/2026-12-24-release-1.0.rst``) placed 31,932 cells in each slice,
+16,792 in the border store and 34,244 at the top, 178,764 in all, from
+26,582, 11,137 and 19,206 synthesized cells, so these counts, not the
+planned ones, size the design. Hold buffers account for 1,381 of a slice's
+cells, 2,480 of the border store's and 8,464 of the top's. The first
+floorplan held 194,301 placed cells (``runs/2026-12-24-first-pass.rst``).
+Most of a slice is registers whose number the queues and pipeline fix: 9,886
+of its 25,252 synthesised cells were flip-flops at the first synthesis, and
+the above-left copies of commit ``793e3e2`` added 1,152 registers, 11,111 in
+the release run.
 
 The sizing parameter ``LANES`` of ``ctx_slice`` (8 or 16) is set once, as the
 parameter's default, from the first synthesis. It is 8: the first synthesis
@@ -284,10 +285,11 @@ Each requirement of the specification is shown by the test, check or run
 below, with its last figure. Bench runs are those of ``tb/README.rst``,
 started by ``make bench``, and ``make bench`` and ``make model`` passed on the
 slice RTL of ``793e3e2``. Figures that a layout or sign-off run gives are
-from the first floorplan (``runs/2026-12-24-first-pass.rst``, die 599.616 x
-239.76 um, border store at 28.5%) unless the row names another record, and
-the release run measures them again on the current floorplan. A row without
-a test says so.
+those of the release run (``runs/2026-12-24-release-1.0.rst``), on the
+current floorplan, unless the row names another record. Its sign-off ran
+the top's bench with ``test=workload``, ``filter``, ``edges``, ``corner``,
+``ordering``, ``resets``, ``sensor``, ``registers`` and ``random`` (seeds 1
+to 3), and every test passed. A row without a test says so.
 
 .. list-table::
    :header-rows: 1
@@ -301,167 +303,172 @@ a test says so.
      - bench ``test=workload``, figure ``engine_latency_cycles``; sign-off
        goal
      - 11 (filtered, ``LANES`` 8), 10 with ``LANES`` 16
-     - bench at ``793e3e2``
+     - bench at ``793e3e2``; 11 again in the release run, which did not
+       measure ``LANES`` 16
    * - filter read latency, at most 9 cycles
      - bench ``test=workload``, figure ``filter_latency_cycles``
      - 6
-     - same
+     - bench at ``793e3e2``; 6 again in the release run
    * - one beat per cycle on each engine port, streams
      - figure ``engine_stream_cycles`` (64 beats, engine always ready)
      - 64 cycles
-     - same
+     - bench at ``793e3e2``; 64 again in the release run
    * - one beat per cycle, one-beat reads at starts that are multiples of 4
      - figure ``engine_single_beat_cycles``
      - 64 cycles for 64 requests
-     - same
+     - bench at ``793e3e2``; 64 again in the release run
    * - one beat per cycle, one-beat reads at any other start
      - figure ``engine_odd_start_cycles`` and its locked goal of 64; bench
        assertions at starts 4\ *i* + 1, 4\ *i* + 2 and 4\ *i* + 3 and
        across superblock boundaries
      - 64 cycles for 64 requests
-     - same
+     - bench at ``793e3e2``; 64 again in the release run
    * - writes at one beat per cycle beside reads
      - bench ``test=workload`` and ``test=ordering`` (writes beside a long
        read)
      - 16 writes in 16 cycles
-     - bench at ``c505b8c``
+     - bench at ``c505b8c``; both tests passed in the release run, which
+       records no figure for this
    * - superblock read and replace in 32 cycles
      - figure ``superblock_cycles``
      - 32
-     - bench at ``793e3e2``
+     - bench at ``793e3e2``; 32 again in the release run
    * - ordering, above-left and padding rules
      - Murphi models (``make model``); bench ``test=ordering``,
        ``test=corner``, ``test=edges``, ``test=filter``; reference model in
        every run
      - 2,760 ordering case runs, no error
-     - bench at ``c505b8c``
+     - bench at ``c505b8c``; the four tests passed in the release run,
+       which does not run the models
    * - each reset alone, in mid-traffic
      - bench ``test=resets`` (resets alone and together in mid-traffic, a
        core reset in each of 16 cycles of a transfer)
      - no error
-     - same
+     - bench at ``c505b8c``; passed in the release run
    * - an access in the first cycle after each reset
      - bench ``test=resets`` (after a core reset), ``test=resets`` and
        ``test=sensor`` (a measurement started right after a sensor reset)
      - no error
-     - same
+     - bench at ``c505b8c``; passed in the release run
    * - resets at minimum length, alone and together
      - every reset of the bench is 8 ``core_clk`` or 4 ``sens_clk`` cycles
        long; ``both_resets`` in ``test=resets``
      - no error
-     - same
+     - bench at ``c505b8c``; passed in the release run
    * - resets from random start states
      - ``test=resets +verilator+rand+reset+2``, ``test=random +seed=3``,
        ``make -f tb/bench.mk bench-start-states`` (seeds 2 to 10)
      - 9 of 9 starts pass
-     - same
+     - bench at ``c505b8c``; the release run ran the first two, which
+       passed, and not ``bench-start-states``
    * - each reset in each cycle of a sensor transfer
      - bench ``test=resets`` (``sensor_reset_sweep``)
      - no error
-     - same
+     - bench at ``c505b8c``; passed in the release run
    * - no transfer accepted during a reset
      - port rule checks of every bench run
      - no error
-     - same
+     - bench at ``c505b8c``; passed in the release run
    * - alarm at the pin within 6 core cycles
      - bench ``test=sensor``, figure ``alarm_latency_cycles``; sign-off
        goal
      - 3 cycles
-     - top sign-off, first floorplan
+     - the release run
    * - sensor timing: outputs 0.4 to 2.0 ns after its clock, 1.5 ns setup,
        0.5 ns hold
      - the sensor's Liberty views (``doc/sensor.rst``); setup and hold on
        ``start`` in the top's sign-off ``slack``
      - met in both modes at SS and FF
-     - top sign-off, first floorplan
+     - the release run
    * - no control output unknown after reset
      - the four-state run, ``make -f tools/simulate.mk xcheck``
      - PASS
-     - 2026-12-24 at ``87c034e``
+     - 2026-12-24 at ``87c034e``; not part of the release run
    * - scan shift through every chain
      - ``make scan-<level>`` (``doc/scan.rst``)
-     - 8 of 8, 8 of 8, 49 of 49 chains; the partitions' chains in tree
-       order 8 of 8 each (``runs/2026-12-24-hold-buffers.rst``)
-     - first floorplan
+     - 8 of 8, 8 of 8, 49 of 49 chains, with the protocol check
+     - the release run
    * - core clock at SS with 25 ps setup uncertainty, hold at FF with 8 ps,
        5% OCV
      - signoff ``slack`` and ``corners`` at every level
-     - setup +56.9, +152.6, +42.5 ps; hold +7.4, +6.9, +9.6 ps
-     - first floorplan
+     - setup +34.7, +213.8, +53.1 ps; hold +10.1, +13.0, +10.6 ps
+     - the release run
    * - engine ports 355 ps, filter port 445 ps
      - top constraints; signoff ``sdc`` and ``slack`` with the port limits
      - met
-     - first floorplan
+     - the release run
    * - partition budgets
      - ``make budget``, also the first step of ``make handoff``
      - committed budgets derived again from the frozen top netlist with a
-       190 um wire from a top pin; ``test_mode`` and ``scan_en`` get none
-     - derived at ``447eed8``; the check runs again in the release run
+       190 um wire from a top pin, exactly as committed; ``test_mode`` and
+       ``scan_en`` get none
+     - the release run
    * - flat timing across both levels
      - ``make flat-timing``
-     - PASS in both modes at SS and FF, setup +14.36 ps, hold +7.43 ps,
-       port skew at most +37.5 ps against 44.4 ps
-     - first floorplan
+     - PASS in both modes at SS and FF, setup +32.34 ps, hold +10.14 ps,
+       partition port registers -2.7 to +9.9 ps from the top's mean against
+       44.4 ps
+     - the release run
    * - SLVT at most 35% of cells
      - ``make check-floorplan-<level>``
-     - 6.3%, 0.0%, 1.2%
-     - first floorplan
+     - 5.0%, 0.0%, 0.8%
+     - the release run
    * - starting utilization 52% per partition
      - ``make check-floorplan-<level>`` (51 to 53%); sign-off ``placement``
      - slice 52.0% (7,684 um\ :sup:`2` in 77.76 x 190.08 um), border store
-       51.8% (16,850 um\ :sup:`2` in 171.072 x 190.08 um), as the floorplan
-       stage measured them (``floorplan.rst``)
-     - to be measured by the release run
+       51.8% (16,850 um\ :sup:`2` in 171.072 x 190.08 um)
+     - the release run
    * - outline at RTL freeze
      - sign-off goals ``die_area_um2``: at most 15,300, 34,500 and
        126,000 um\ :sup:`2`
-     - 14,781, 32,517 and 119,503 um\ :sup:`2` (``floorplan.rst``)
-     - to be measured by the release run
+     - 14,781, 32,517 and 119,503 um\ :sup:`2`
+     - the release run
    * - plain top channels at most 12 um
      - ``make check-floorplan-trembler_lb``
      - 6.48 um between the west slices, 11.648 um and 3.008 um beside the
-       sensor halo, 6.048 um east of slice 3 (``floorplan.rst``)
-     - to be measured by the release run
+       sensor halo, 6.048 um east of slice 3
+     - the release run
    * - sensor centred, 30 um in, 4 um halo, no routing on M1 to M7
      - ``make check-floorplan-trembler_lb``
-     - origin (261.888, 30.0), centre x = 273.888 um on the die's centre
-       line, halo x 257.888 to 289.888 um (``floorplan.rst``)
-     - to be measured by the release run
+     - centre x = 273.888 um on the die's centre line, outline 30 um above
+       the south edge, halo x 257.888 to 289.888 um with no cell in it, M1
+       to M7 obstructed over the sensor
+     - the release run
    * - pin order and sides
      - ``make check-floorplan-<level>``
-     - engines 0, 2, 1 west of the sensor, ``core_clk`` under the column,
-       engine 3 and the filter east of it on the south edge; north group
-       over the column (``floorplan.rst``)
-     - to be measured by the release run
+     - engines 0, 2, 1 west of the sensor, ``core_clk`` under the column
+       (x = 265.329 um), engine 3 and the filter east of it on the south
+       edge; 179 north pins over the column
+     - the release run
    * - static IR drop: 1% in each partition, 2% at the top, 2% on
        ``VDD_SENSOR``
      - signoff ``ir`` at every level, bump feed points checked by ``make
        check-bump-sources``
-     - 0.46%, 0.54%, 1.33%; ``VDD_SENSOR`` 0.04%, with the first
-       floorplan's bump plan
-     - first floorplan
+     - 0.46%, 0.67%, 1.20%; ``VDD_SENSOR`` 0.02%; feed points match the
+       layout
+     - the release run
    * - routing layers: partitions M1 to M6, top M7, M8 and M9 power only
      - ``make check-floorplan-<level>``; signoff ``routing``
-     - M2 to M6, M2 to M7, mesh alone on M8 and M9
-     - first floorplan
+     - M2 to M6, M2 to M7, no signal net above M7
+     - the release run
    * - about 113,000 placed cells, 48 SRAMs
      - signoff ``size`` (synthesized cells at most 1.5 times the planned
        cells), ``placement`` and ``macros``
-     - not met as placed cells: 194,301 on the first floorplan; synthesized
-       25,284, 11,137 and 19,206, within ``size``; 48 memories
-     - first floorplan
+     - not met as placed cells: 178,764; synthesized 26,582, 11,137 and
+       19,206, within ``size``; 48 memories
+     - the release run
    * - hand-off views: databases, GDS, LEF, Liberty, netlists, SPEF, SDC,
        budgets
      - ``make handoff`` with its read-back, part of ``make signoff``
-     - 14 of 14 checks pass; ``make handoff`` stopped at ``make budget``
-       before the budgets were derived again
-     - ``runs/2026-12-24-handoff.rst``, first floorplan
+     - 14 of 14 checks pass
+     - the release run
    * - equivalence of the netlist with the RTL
      - signoff ``equiv``; the equivalence check of the placed slice in CI
      - passed
-     - first floorplan
+     - the release run
    * - DRC and LVS
      - signoff ``drc`` and ``lvs``
-     - passed on a sample of windows (36 for each partition, 288 of 1,440
-       at the top); the sensor has no layout
-     - first floorplan
+     - passed, ``drc`` on a sample of windows (36 of 160 in the slice, 72
+       of 360 in the border store, 242 of 1,210 at the top); the sensor has
+       no layout
+     - the release run

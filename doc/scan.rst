@@ -225,13 +225,20 @@ skipped when the simulated netlist has not changed, and exclude the first
 reading of the kit's Liberty files (16 s), which is kept in
 ``build/scan/liberty``.
 
-On the partitions routed with their chains in tree order and with the
-protocol check, ``ctx_slice`` passed its 8 chains and the protocol check
-(11,047 cells simulated, 35 s with the build) and ``border_store`` the same
-(24 s). ``make scan-early-enable-ctx_slice`` failed the protocol check, as
-it must, with ``capture 1.0 cycles after scan_en changed`` and every chain
-passing. The committed top, with the committed partitions and their chain
-files, passed its 49 chains and the protocol check (77,524 cells, 78 s).
+On the first floorplan, with the partitions routed with their chains in
+tree order and with the protocol check, ``ctx_slice`` passed its 8 chains
+and the protocol check (11,047 cells simulated, 35 s with the build) and
+``border_store`` the same (24 s). ``make scan-early-enable-ctx_slice``
+failed the protocol check, as it must, with ``capture 1.0 cycles after
+scan_en changed`` and every chain passing. The top of that floorplan, with
+its partitions and their chain files, passed its 49 chains and the protocol
+check (77,524 cells, 78 s).
+
+In the release run (``runs/2026-12-24-release-1.0.rst``) ``ctx_slice``
+passed its 8 chains and the protocol check (12,450 cells, 71 s) and
+``border_store`` the same (6,524 cells, 31 s). The top passed all 49
+chains, 58,069 flip-flops in all, and the protocol check (67,199 cells,
+118 s).
 
 What the test does not cover
 ----------------------------

@@ -262,8 +262,10 @@ check (``runs/2026-12-24-handoff.rst``).
        centre x = 273.888 um on the die's centre line, halo x 257.888 to
        289.888 um, y 26 to 58 um
      - LEF; ``doc/floorplan.rst``
-     - yes in the floorplan; the floorplan check of the release run's layout
-       confirms it
+     - yes in the floorplan; the floorplan check of the release run
+       (``runs/2026-12-24-release-1.0.rst``) found the centre at x =
+       273.888 um, the outline 30 um above the south edge, the halo blocked
+       with no cell in it and M1 to M7 obstructed over the sensor
 
 Checks of the views
 -------------------
