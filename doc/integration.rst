@@ -574,7 +574,9 @@ Open items
 In the release run (``runs/2026-12-24-release-1.0.rst``) one ``make
 signoff`` from a clean clone ended with every step passed: SIGNOFF PASS at
 every level, and the scan shift test, the floorplan check, the bump
-feed-point check, the hand-off read-back and the flat timing.
+feed-point check, the hand-off read-back and the flat timing. ``signoff run
+--release`` on each level then passed too, with every figure equal to the
+recorded ones.
 
 The one open item stands in ``signoff/pending``. It concerns a
 configuration that is not built.

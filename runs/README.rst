@@ -208,3 +208,27 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 34,244
      - 547.776 x 218.16
      - ``2026-12-24-release-run.rst``
+   * - 2026-12-24
+     - all
+     - release 1.0, ``make signoff`` from a clean clone of ``b550ca1``
+       passed every step; layouts equal to the row above
+     - +34.7, +213.8, +53.1
+     - 0
+     - +10.1, +13.0, +10.6 at FF
+     - none
+     - 0
+     - 31,932 / 16,792 / 34,244
+     - as above
+     - ``2026-12-24-release-1.0.rst``
+   * - 2026-12-24
+     - ``trembler_lb``
+     - trial: the top's chains in tree order, routed, sign-off timing only;
+       hold buffers 8,464 to 6,986; not in release 1.0
+     - +53.7
+     - 0
+     - +11.2 at FF
+     - none
+     - not run
+     - 32,779
+     - 547.776 x 218.16
+     - ``2026-12-24-top-scan-order.rst``
