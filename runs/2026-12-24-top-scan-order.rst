@@ -72,7 +72,25 @@ where the tree is unchanged, so part of the saving moved rather than went.
 passed the enable protocol check (50 passed, 0 failed), so the restitched
 chains and the partitions' chains still join as the chain files say.
 
-Not run on the trial: the rest of the top's sign-off (``drc``, ``lvs``,
-``ir``, ``levels`` and the others), the flat timing and the hand-off. The
-change is therefore not in release 1.0, and ``flow/trembler_lb/config.mk``
-is unchanged. It needs one whole ``make signoff`` to be taken in.
+A whole sign-off run of the trial top (``signoff run
+signoff/trembler_lb.toml -j 11``, 84 minutes, with the partitions' release
+1.0 runs for ``levels``) then ended::
+
+    SIGNOFF PASS trembler_lb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` had nothing to compare in the scratch checkout. IR drop was 1.20%
+(VDD), 0.96% (VSS) and 0.02% (``VDD_SENSOR``), as in release 1.0, and
+``drc`` ran on 242 of 1,210 windows. The flat timing on the trial's netlists
+and parasitics passed in both modes::
+
+    flat: trembler_lb func slow setup 30.34 hold 25.89 failures 0 PASS in 19 s
+    flat: trembler_lb func fast setup 215.99 hold 10.14 failures 0 PASS in 20 s
+    flat: trembler_lb shift slow setup 80.00 hold 25.89 failures 0 PASS in 20 s
+    flat: trembler_lb shift fast setup 405.47 hold 10.14 failures 0 PASS in 17 s
+
+The floorplan check (33 passed) and the bump feed-point check passed too.
+
+Not run on the trial: the hand-off views, and one ``make signoff`` from a
+clean checkout with the change committed. The change is therefore not in
+release 1.0, and ``flow/trembler_lb/config.mk`` is unchanged. It needs that
+one run to be taken in.

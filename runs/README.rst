@@ -222,13 +222,13 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - ``2026-12-24-release-1.0.rst``
    * - 2026-12-24
      - ``trembler_lb``
-     - trial: the top's chains in tree order, routed, sign-off timing only;
-       hold buffers 8,464 to 6,986; not in release 1.0
+     - trial: the top's chains in tree order, whole sign-off (SIGNOFF PASS)
+       and flat timing; hold buffers 8,464 to 6,986; not in release 1.0
      - +53.7
      - 0
      - +11.2 at FF
      - none
-     - not run
+     - 0
      - 32,779
      - 547.776 x 218.16
      - ``2026-12-24-top-scan-order.rst``
