@@ -27,8 +27,28 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.0 }
+workload = "test=workload"
 
 # outline at RTL freeze: 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
 max = 34500
+
+# release 1.1: power and area recovery at unchanged function and margins.
+# In the release 1.0 run the sixteen memories took 51 of 59 mW of cell power,
+# clocked in every cycle, and 2,480 hold buffers took 155 um2.
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3050
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -27,8 +27,28 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5 }
+workload = "test=workload"
 
 # outline at RTL freeze: 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
 max = 15300
+
+# release 1.1: power and area recovery at unchanged function and margins.
+# In the release 1.0 run the eight memories took 50 of the slice's 60 mW of
+# cell power, clocked in every cycle; hold buffers on input ports pay for the gates.
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6150
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

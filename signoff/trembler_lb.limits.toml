@@ -63,6 +63,7 @@ load_ff = 4.0
 
 [power]
 macro_mw = { thermal_droop_sensor = 0.3 }
+workload = "test=workload"
 
 [[goal]]
 figure = "bench_engine_latency_cycles"
@@ -93,3 +94,22 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 126000
+
+# release 1.1: power and area recovery at unchanged function and margins.
+# Power counts every partition copy. In the release 1.0 run 8,464 hold
+# buffers took about 530 um2 of the top's own cells.
+[[goal]]
+figure = "power_mw"
+max = 270.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4350
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
