@@ -238,6 +238,146 @@ Every kit memory has only a typical view, so timing through it carries a 10%
 derate, and figures that rest on it are estimates. Each macro has a model of the
 project's own with the kit's pin names.
 
+Memory clocks
+-------------
+
+The memories' Liberty views charge 1.345 pJ on every rising clock edge,
+whether or not the memory is accessed, so each memory clock pin is driven by
+a clock gate of its own (``clock_gate``, an ``ICGx1``) placed beside the
+memory. A gate's enable is the same net as the memory's enable pin, so the
+memory is clocked only in the cycles in which it is accessed. In the workload
+run ``ren_in`` is high in 41 to 46% of cycles, ``wen_in`` in 18% and ``ce_in``
+in 43%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - gated pin
+     - gate
+     - enable, also on
+   * - ``slice_memory_array.u_pair<p>_even``, ``_odd``
+     - ``rclk``
+     - ``u_read_gate``
+     - ``read_enable[p]`` of ``slice_request_sequencer``, ``ren_in``
+   * - same
+     - ``wclk``
+     - ``u_write_gate``
+     - ``write_go`` of ``slice_request_sequencer``, ``wen_in``
+   * - ``border_store.u_bank<b>.u_high``, ``.u_low``
+     - ``clk``
+     - ``u_gate``
+     - ``bank_enable[b]`` of ``border_request_pipeline``, ``ce_in``
+
+The eight write gates of a slice share one enable and are kept apart, so
+that each stands next to its memory and its branch of the clock tree is as
+short as the read gate's. Synthesis keeps every instantiated gate.
+
+Each enable is decoded from registers of the request logic, with no port in
+its cone, and must meet the gate's setup at SS in the cycle before the access.
+The gate's latch takes the enable while ``core_clk`` is low, so the memory
+sees the rising edge at which ``ren_in``, ``wen_in`` or ``ce_in`` is high, the
+same edge as with a free clock, and read latency is unchanged. In scan shift
+``test_mode`` is 1 on the gates' test enables, so the memories are clocked on
+every edge, as before. A core reset clears the request logic's valid
+registers from its first edge, so the enables are low and the gates stay
+closed until the first access after the reset, which clocks its memory on the
+same edge as before.
+
+The figures below come from the gating trial, the build of ``2856e02`` with
+this change, laid out and signed off (``slack``, ``clocks``, ``power``) per
+partition. Clock arrivals are late arrivals on the flow's extracted wires,
+and the release run is that of ``b550ca1``.
+
+.. list-table:: Gate enable paths, sign-off slack of the gating trial
+   :header-rows: 1
+
+   * - level
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``ctx_slice``
+     - +75.2
+     - +136.8
+   * - ``border_store``
+     - +242.5
+     - +108.0
+
+.. list-table:: Clock arrival at SS and FF, mean (least to most), ps
+   :header-rows: 1
+
+   * - level, run
+     - registers at SS
+     - memory pins at SS
+     - registers at FF
+     - memory pins at FF
+   * - ``ctx_slice``, release run
+     - 271.5 (261.1 to 283.5)
+     - 275.4 (267.6 to 280.2)
+     - 162.8 (154.5 to 172.5)
+     - 167.3 (160.8 to 172.4)
+   * - ``ctx_slice``, gating trial
+     - 281.8 (272.0 to 293.6)
+     - 290.4 (282.2 to 296.4)
+     - 170.8 (163.3 to 185.9)
+     - 176.1 (170.2 to 183.5)
+   * - ``border_store``, release run
+     - 264.2 (250.0 to 280.6)
+     - 263.6 (257.1 to 275.5)
+     - 155.2 (145.0 to 167.0)
+     - 161.0 (154.6 to 172.5)
+   * - ``border_store``, gating trial
+     - 268.1 (253.2 to 282.2)
+     - 268.9 (260.7 to 277.2)
+     - 158.3 (148.4 to 166.8)
+     - 158.9 (152.3 to 167.9)
+
+.. list-table:: Power on ``test=workload``, mW
+   :header-rows: 1
+
+   * - level, run
+     - total
+     - memories
+     - each memory
+     - clock
+     - sequential
+     - combinational
+     - leakage
+   * - ``ctx_slice``, release run
+     - 72.1
+     - 61.7
+     - 6.20 to 6.23
+     - 2.02
+     - 4.34
+     - 4.05
+     - 1.05
+   * - ``ctx_slice``, gating trial
+     - 38.4
+     - 27.9
+     - 1.94 to 2.11
+     - 2.00
+     - 4.30
+     - 4.21
+     - 1.05
+   * - ``border_store``, release run
+     - 90.6
+     - 82.6
+     - 3.16 to 3.17
+     - 1.37
+     - 3.09
+     - 3.57
+     - 2.07
+   * - ``border_store``, gating trial
+     - 63.1
+     - 55.1
+     - 1.44 to 1.45
+     - 1.25
+     - 3.08
+     - 3.69
+     - 2.07
+
+The memory group is sign-off's macro figure, and each memory the instance's
+figure from its power report. The 16 gates of a partition take 0.02 mW.
+
 Clocks, resets and modes
 ------------------------
 
@@ -393,6 +533,12 @@ to 3), and every test passed. A row without a test says so.
      - signoff ``slack`` and ``corners`` at every level
      - setup +34.7, +213.8, +53.1 ps; hold +10.1, +13.0, +10.6 ps
      - the release run
+   * - power on ``test=workload``: slice at most 48 mW, border store at
+       most 68 mW
+     - signoff ``power`` and ``goals``
+     - 38.4 and 63.1 mW
+     - the gating trial (`Memory clocks`_); 72.1 and 90.6 mW in the release
+       run
    * - engine ports 355 ps, filter port 445 ps
      - top constraints; signoff ``sdc`` and ``slack`` with the port limits
      - met

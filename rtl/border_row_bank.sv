@@ -1,5 +1,6 @@
 module border_row_bank (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   addr,
@@ -21,6 +22,7 @@ module border_row_bank (
 
   sram_256x128_1rw u_high (
     .clk(clk),
+    .test_mode(test_mode),
     .enable(enable),
     .write_enable(write_enable),
     .addr(addr),
@@ -30,6 +32,7 @@ module border_row_bank (
 
   sram_256x32_1rw u_low (
     .clk(clk),
+    .test_mode(test_mode),
     .enable(enable),
     .write_enable(write_enable),
     .addr(addr),

@@ -59,6 +59,7 @@ module border_store
   // rows of plane p are banks 4p to 4p + 3
   border_row_bank u_bank0 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[0]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -68,6 +69,7 @@ module border_store
 
   border_row_bank u_bank1 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[1]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -77,6 +79,7 @@ module border_store
 
   border_row_bank u_bank2 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[2]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -86,6 +89,7 @@ module border_store
 
   border_row_bank u_bank3 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[3]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -95,6 +99,7 @@ module border_store
 
   border_row_bank u_bank4 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[4]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -104,6 +109,7 @@ module border_store
 
   border_row_bank u_bank5 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[5]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -113,6 +119,7 @@ module border_store
 
   border_row_bank u_bank6 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[6]),
     .write_enable(bank_write),
     .addr(bank_addr),
@@ -122,6 +129,7 @@ module border_store
 
   border_row_bank u_bank7 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .enable(bank_enable[7]),
     .write_enable(bank_write),
     .addr(bank_addr),

@@ -170,6 +170,7 @@ module ctx_slice
 
   slice_memory_array u_memory (
     .clk(core_clk),
+    .test_mode(test_mode),
     .read_enable(read_enable),
     .read_addr(read_addr),
     .even_data(even_data),

@@ -1,5 +1,6 @@
 module slice_memory_array (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic [3:0]       read_enable,
   input  logic [3:0][5:0]  read_addr,
   output logic [3:0][63:0] even_data,
@@ -18,6 +19,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair0_even (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[0]),
     .read_addr(read_addr[0]),
     .read_data(even_data[0]),
@@ -28,6 +30,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair0_odd (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[0]),
     .read_addr(read_addr[0]),
     .read_data({unused_copy, odd_data[0]}),
@@ -38,6 +41,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair1_even (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[1]),
     .read_addr(read_addr[1]),
     .read_data(even_data[1]),
@@ -48,6 +52,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair1_odd (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[1]),
     .read_addr(read_addr[1]),
     .read_data({copy_data[1], odd_data[1]}),
@@ -58,6 +63,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair2_even (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[2]),
     .read_addr(read_addr[2]),
     .read_data(even_data[2]),
@@ -68,6 +74,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair2_odd (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[2]),
     .read_addr(read_addr[2]),
     .read_data({copy_data[2], odd_data[2]}),
@@ -78,6 +85,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair3_even (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[3]),
     .read_addr(read_addr[3]),
     .read_data(even_data[3]),
@@ -88,6 +96,7 @@ module slice_memory_array (
 
   sram_64x64_1r1w u_pair3_odd (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(read_enable[3]),
     .read_addr(read_addr[3]),
     .read_data({copy_data[3], odd_data[3]}),

@@ -1,5 +1,6 @@
 module sram_256x128_1rw (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   addr,
@@ -7,8 +8,18 @@ module sram_256x128_1rw (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clk;
+
+  // clocked only in cycles that access the memory, and on every edge in scan
+  clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_mode),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(addr),

@@ -1,5 +1,6 @@
 module sram_64x64_1r1w (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [5:0]  read_addr,
   output logic [63:0] read_data,
@@ -8,9 +9,27 @@ module sram_64x64_1r1w (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port clocked only in cycles that access it, and on every edge in scan
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_mode),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .ren_in(read_enable),
     .raddr_in(read_addr),
     .rdata_out(read_data),
