@@ -24,7 +24,7 @@ flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) \
-  OPENROAD_EXE=$(OPENROAD_EXE) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  OPENROAD_EXE=$(OPENROAD_EXE) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_TOOL_SETTINGS) \
   SYNTH_NETLIST_FILES=$(call flow_netlist,$(1)) SDC_FILE=$(call flow_sdc,$(1)) \
   LEVEL_SDC_FILE=$(call flow_sdc,$(1)) \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
@@ -37,14 +37,14 @@ flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # only when that hash changes. Results depend on their stamp and on the
 # result before, both in build/, so a fresh checkout reruns nothing.
 flow_tool_version = $(eval flow_tool_version := $(shell $(OPENROAD_EXE) -version 2>/dev/null | tail -1))$(flow_tool_version)
-flow_words = $(FLOW_SEED) $(FLOW_DONT_USE) $(flow_tool_version)
+flow_words = $(FLOW_SEED) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(flow_tool_version)
 flow_settings = flow/$(1)/config.mk flow/common/settings.mk
 
 flow_hooks_floorplan = check_constraints timing_checks post_floorplan scan_swap macro_rules \
   slice_macros border_macros top_macros tapcell pdn_partition pdn_top post_pdn post_pdn_top \
   check_supplies bumps bump_sources sensor_supply parasitics
 flow_hooks_place = pins_partition pins_top scan_chains scan_stitch port_buffers post_place parasitics
-flow_hooks_cts = post_cts scan_order hold_cells parasitics
+flow_hooks_cts = memory_clocks post_cts scan_order hold_cells parasitics
 flow_hooks_grt = hold_cells parasitics
 flow_hooks_route = post_route parasitics
 flow_hooks_final = post_final parasitics

@@ -26,3 +26,16 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree: the memories take their write data from the entry mux of the
+# request queue, about 70 ps at FF against their hold time of 50 ps, so
+# they are clocked 50 ps ahead of the registers (the tree builds the pin
+# latency as skew and removes it). Clocked with the registers, every write
+# data bit needed a hold buffer.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} $(CTS_LATENCY_AS_SKEW)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/memory_clocks.tcl
+export MEMORY_CLOCK_LATENCY = -50
+
+# hold repair pads only the ends under the margin; by default it also pads
+# ends that already meet it, some 650 buffers more after global routing
+export HOLD_REPAIR_ARGS = $(HOLD_MISSED_ONLY)

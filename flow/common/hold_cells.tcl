@@ -11,6 +11,11 @@ proc repair_timing_helper { args } {
     utl::error FLW 970 "no hold cells HB*xp67 in the libraries"
   }
   unset_dont_use $hold_cells
-  plain_repair_timing_helper {*}$args
+  set level_args {}
+  if { [env_var_exists_and_non_empty HOLD_REPAIR_ARGS] } {
+    set level_args $::env(HOLD_REPAIR_ARGS)
+  }
+  plain_repair_timing_helper {*}$args {*}$level_args
   set_dont_use $hold_cells
 }
+

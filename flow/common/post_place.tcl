@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_loads.tcl]
+
 # the placed design as DEF, for the picture, the floorplan check and the
 # sign-off's early run, with the LEFs that read it back
 set stem $::env(RESULTS_DIR)/3_6_place_repair_timing

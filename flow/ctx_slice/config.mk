@@ -27,3 +27,13 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree: the memories are clocked 50 ps ahead of the registers (the
+# tree builds the pin latency as skew and removes it), since their inputs
+# need 50 ps of hold, and their read paths gain the 50 ps
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} $(CTS_LATENCY_AS_SKEW)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/memory_clocks.tcl
+export MEMORY_CLOCK_LATENCY = -50
+
+# hold repair pads only the ends under the margin
+export HOLD_REPAIR_ARGS = $(HOLD_MISSED_ONLY)
