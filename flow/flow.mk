@@ -44,7 +44,7 @@ flow_hooks_floorplan = check_constraints timing_checks post_floorplan scan_swap 
   slice_macros border_macros top_macros tapcell pdn_partition pdn_top post_pdn post_pdn_top \
   check_supplies bumps bump_sources sensor_supply parasitics
 flow_hooks_place = pins_partition pins_top scan_chains scan_stitch port_buffers post_place parasitics
-flow_hooks_cts = memory_clocks post_cts scan_order hold_cells parasitics
+flow_hooks_cts = memory_clocks post_cts early_clock scan_order hold_cells parasitics
 flow_hooks_grt = hold_cells parasitics
 flow_hooks_route = post_route parasitics
 flow_hooks_final = post_final parasitics

@@ -1,3 +1,8 @@
+# registers behind the gates that the level names, clocked early
+if { [env_var_exists_and_non_empty EARLY_CLOCK_TCL] } {
+  source $::env(EARLY_CLOCK_TCL)
+}
+
 # the chains in the order of the tree where the level asks for it; the
 # chain order of the routed layout is 4_cts.chains either way
 if { [env_var_exists_and_non_empty SCAN_ORDER_TCL] } {
@@ -13,6 +18,9 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if { [env_var_exists_and_non_empty PORT_HOLD_SLACK] } {
+  size_port_buffers
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

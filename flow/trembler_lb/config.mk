@@ -35,11 +35,32 @@ export MACRO_ROWS_HALO_Y = 1.08
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
 
-# the top's own scan chains, scan_in and scan_out 40 to 48
+# the top's own scan chains, scan_in and scan_out 40 to 48, in the order
+# of the clock tree once it is built
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export SCAN_ORDER_TCL = $(FLOW_SCRIPTS)/scan_order.tcl
 
-# clock tree, with room for the hold buffers of the port registers
+# clock tree, with room for the hold buffers of the port registers. The
+# gates of the registers that capture the engine and filter inputs are
+# clocked early, the earliest register 30 ps before the mean at SS; sign-off
+# holds it within 44.4 ps, and the routed layout lands up to 8 ps further
+# out than the estimate after the tree. Each port's buffer is then sized to
+# a hold cell for the rest, to 24 ps rather than the 10 ps margin, because
+# the repair on global routes pads again the ends that meet the margin
+# narrowly (runs/2026-12-25-top-port-hold.rst)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export EARLY_CLOCK_TCL = $(FLOW_SCRIPTS)/early_clock.tcl
+export EARLY_CLOCK_GATES = g_engine*.u_wbeat_station.u_data_gate.u_icg g_engine*.u_rreq_station.u_data_gate.u_icg \
+  u_flt_req_station.u_data_gate.u_icg
+export EARLY_CLOCK_OFFSET = 30
+export EARLY_CLOCK_BUFFERS = $(foreach vt,L R,$(foreach size,2 4 8 12f,BUFx$(size)_ASAP7_75t_$(vt)))
+export PORT_HOLD_SLACK = 24
+export PORT_HOLD_SETUP = 100
+
+# the top's repairs aim 20 ps past setup: the early registers take the mean
+# arrival, and the output budgets with it, 11 ps earlier at SS, and the
+# chains of slices 0 and 2 reach scan_out across the band
+export SETUP_SLACK_MARGIN = 20
 
 # power: a mesh on M8 and M9 from the bump plan, VDD_SENSOR from two bumps
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl

@@ -1,0 +1,206 @@
+# Registers that capture straight from input pins, clocked before the mean.
+#
+# The engine and filter inputs have a minimum delay of 0 at the mean arrival
+# of the tree, and their registers sit behind clock gates of their own, so
+# at the tree's own arrival each of them missed hold by about 45 ps at FF
+# while it kept over 250 ps of setup at SS. Each gate named in
+# EARLY_CLOCK_GATES is clocked instead by a buffer of its own, placed at the
+# driver of a net higher in the tree, so that the earliest register behind
+# it comes EARLY_CLOCK_OFFSET before the mean of all registers at the slow
+# corner. Sign-off holds registers on port paths within 5% of the period
+# (44.4 ps) of that mean at every corner, and the mean itself moves with
+# them. Among the taps and buffers that come within 2.5 ps of the target,
+# the one that clocks the registers earliest at the fast corner is taken,
+# since hold is missed there.
+set block [ord::get_db_block]
+set offset $::env(EARLY_CLOCK_OFFSET)
+set masters $::env(EARLY_CLOCK_BUFFERS)
+set tolerance 2.5
+set max_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if { ![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    utl::error FLW 978 "[get_full_name $pin] has no arrival of core_clk"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+
+proc mean_arrival { pins corner } {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# the clock pins of the flops under a net, through clock buffers
+proc flops_under { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] || [string match ICG* $master] } {
+      continue
+    }
+    if { [string match BUF* $master] } {
+      lappend pins {*}[flops_under [[$inst findITerm Y] getNet]]
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc tap { buffer net driver master } {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  replace_cell [get_cells [$buffer getName]] [get_lib_cells */$master]
+  estimate_parasitics -placement
+}
+
+# every flop of the tree
+set registers {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if { ![get_property [get_cells -of_objects $pin] is_macro] } {
+    lappend registers $pin
+  }
+}
+set mean [mean_arrival $registers slow]
+
+# each gate with its flops' mean and spread, a sample of a dozen of them,
+# the nets above it and a buffer of its own
+set gates {}
+set moved 0
+set moved_sum 0.0
+foreach pattern $::env(EARLY_CLOCK_GATES) {
+  foreach gate [get_cells -quiet $pattern] {
+    set name [get_full_name $gate]
+    set inst [$block findInst $name]
+    set flops [flops_under [[$inst findITerm GCLK] getNet]]
+    set times [lmap pin $flops { clock_arrival $pin slow }]
+    set group [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    set spread [expr { $group - [tcl::mathfunc::min {*}$times] }]
+    set step [expr { max(1, [llength $flops] / 12) }]
+    set sample {}
+    for { set i 0 } { $i < [llength $flops] } { incr i $step } {
+      lappend sample [lindex $flops $i]
+    }
+
+    set clock_pin [$inst findITerm CLK]
+    set home [$clock_pin getNet]
+    set taps {}
+    set net $home
+    while { [set driver [driver_of $net]] ne "NULL" } {
+      lappend taps [list $net [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+
+    set count [llength $gates]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] early_clkbuf_$count]
+    set branch [odb::dbNet_create $block early_clknet_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $buffer setPlacementStatus PLACED
+    tap $buffer $home [lindex $taps 0 1] [lindex $masters 0]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+
+    lappend gates [list $name $buffer [llength $flops] $spread $sample $taps]
+    incr moved [llength $flops]
+    set moved_sum [expr { $moved_sum + [llength $flops] * ($group + $offset - $spread) }]
+  }
+}
+if { [llength $gates] == 0 } {
+  utl::error FLW 979 "EARLY_CLOCK_GATES names no clock gate of [$block getName]"
+}
+set total [llength $registers]
+set target_mean [expr { ($mean * $total - $moved_sum) / ($total - $moved) }]
+utl::info FLW 980 [format "early clock: mean %.1f ps over %d registers, %d behind %d gates, %.1f ps expected" \
+  $mean $total $moved [llength $gates] $target_mean]
+
+# the second round corrects for the load that the taps put on the tree
+for { set round 1 } { $round <= 2 } { incr round } {
+  foreach gate $gates {
+    lassign $gate name buffer size spread sample taps
+    set target [expr { $target_mean - $offset + $spread }]
+    if { $round > 1 && abs([mean_arrival $sample slow] - $target) <= $tolerance } {
+      continue
+    }
+    set best {}
+    set nearest {}
+    set early_taps 0
+    foreach candidate $taps {
+      lassign $candidate net driver
+      set early 0
+      foreach master $masters {
+        tap $buffer $net $driver $master
+        set slow [mean_arrival $sample slow]
+        if { $slow < $target - $tolerance } {
+          set early 1
+        }
+        if { [get_property [get_pins $name/CLK] slew_max] > $max_slew } {
+          continue
+        }
+        set fast [mean_arrival $sample fast]
+        set choice [list $net $driver $master $slow $fast]
+        if { $nearest eq {} || abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
+          set nearest $choice
+        }
+        if { abs($slow - $target) <= $tolerance && ($best eq {} || $fast < [lindex $best 4]) } {
+          set best $choice
+        }
+      }
+      # one tap past the first that can come early enough
+      if { $early && [incr early_taps] == 2 } {
+        break
+      }
+    }
+    if { $best eq {} } {
+      set best $nearest
+    }
+    lassign $best net driver master slow fast
+    tap $buffer $net $driver $master
+    utl::info FLW 981 [format "early clock: %s, %d registers, from %s by %s, %.1f ps (fast %.1f), target %.1f" \
+      $name $size [$net getName] $master $slow $fast $target]
+  }
+  set target_mean [mean_arrival $registers slow]
+}
+
+# tree buffers left without a load
+foreach name [lsort -unique [lmap gate $gates { [lindex $gate 5 0 0] getName }]] {
+  set net [$block findNet $name]
+  while { $net ne "NULL" && [loads_of $net] == 0 } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy [$block findNet $name]
+    set name [$net getName]
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 982 [format "early clock: mean %.1f ps at the slow corner" [mean_arrival $registers slow]]
