@@ -67,11 +67,13 @@ synth: $(addprefix synth-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
 
-# partition budgets, derived from the top's netlist; the committed ones in
-# constraints/ must cover them
+# partition budgets, derived from the top's netlist and, for the input
+# minima, from the arrivals that make update-port-arrivals measured on a
+# routed top; the committed ones in constraints/ must cover them
 $(BUILD)/budget/inputs.sha: FORCE
 	$(call stamp_recipe,$(BUILD)/trembler_lb/synth/trembler_lb.v constraints/trembler_lb.sdc \
-	  $(foreach partition,$(PARTITIONS),constraints/$(partition)_budget.sdc) scripts/budget.tcl,$(STA))
+	  $(foreach partition,$(PARTITIONS),constraints/$(partition)_budget.sdc) constraints/port_arrivals.tsv \
+	  scripts/budget.tcl,$(STA))
 
 $(BUILD)/budget/budget.log: $(BUILD)/budget/inputs.sha $(BUILD)/trembler_lb/synth/trembler_lb.v
 	$(budget_command) > $@.new 2>&1 || { grep '^budget:' $@.new; exit 1; }

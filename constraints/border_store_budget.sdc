@@ -5,6 +5,9 @@
 # (104.2 ps) from a top pin, at 0.0323 kohm and 0.1733 fF per um, rounded up to
 # 5 ps (the top netlist is timed before layout repair, so unsized drivers
 # count against the band wire)
+# input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less
+# 45 ps, and 40 ps more where a station register launches it, rounded down to
+# 5 ps and never below 0; output minima are 0
 
 # station band drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -15,7 +18,7 @@ set core [at_mean_arrival core_clk]
 
 # core_rst_n
 set_input_delay {*}$core -max 180 [get_ports {core_rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {core_rst_n}]
+set_input_delay {*}$core -min 15 [get_ports {core_rst_n}]
 
 # flt_rbeat
 set_output_delay {*}$core -max 65 [get_ports {flt_rbeat_data}]
@@ -31,13 +34,13 @@ set_input_delay {*}$core -min 0 [get_ports {flt_req_column flt_req_data flt_req_
 set_output_delay {*}$core -max 235 [get_ports {flt_req_credit}]
 set_output_delay {*}$core -min 0 [get_ports {flt_req_credit}]
 set_input_delay {*}$core -max 225 [get_ports {flt_req_valid}]
-set_input_delay {*}$core -min 0 [get_ports {flt_req_valid}]
+set_input_delay {*}$core -min 15 [get_ports {flt_req_valid}]
 set_input_delay {*}$core -max 175 [get_ports {flt_req_write}]
-set_input_delay {*}$core -min 0 [get_ports {flt_req_write}]
+set_input_delay {*}$core -min 45 [get_ports {flt_req_write}]
 
 # scan_in
 set_input_delay {*}$core -max 375 [get_ports {scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in}]
+set_input_delay {*}$core -min 10 [get_ports {scan_in}]
 
 # scan_out
 set_output_delay {*}$core -max 375 [get_ports {scan_out}]

@@ -5,6 +5,9 @@
 # (104.2 ps) from a top pin, at 0.0323 kohm and 0.1733 fF per um, rounded up to
 # 5 ps (the top netlist is timed before layout repair, so unsized drivers
 # count against the band wire)
+# input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less
+# 45 ps, and 40 ps more where a station register launches it, rounded down to
+# 5 ps and never below 0; output minima are 0
 
 # station band drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -51,8 +54,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out}]
 
 # seq
 set_input_delay {*}$core -max 220 [get_ports {seq_frame_start}]
-set_input_delay {*}$core -min 0 [get_ports {seq_frame_start}]
+set_input_delay {*}$core -min 10 [get_ports {seq_frame_start}]
 set_input_delay {*}$core -max 200 [get_ports {seq_row_beats}]
-set_input_delay {*}$core -min 0 [get_ports {seq_row_beats}]
+set_input_delay {*}$core -min 15 [get_ports {seq_row_beats}]
 set_output_delay {*}$core -max 260 [get_ports {seq_row_done}]
 set_output_delay {*}$core -min 0 [get_ports {seq_row_done}]

@@ -167,6 +167,77 @@ dict for {key pins} $results {
 }
 
 
+# minimum input delays from the earliest arrivals that the flat timing of a
+# routed top measured at FF (make update-port-arrivals); every instance of a
+# partition and both modes must be there. New layouts of the top moved single
+# nets by up to 33.6 ps, as a register took an earlier clock branch (the
+# border store's core_rst_n), hence layout_margin; a station register, which
+# also captures a top input, may in addition be moved to an earlier branch for
+# the top's own hold, by up to station_margin
+set layout_margin 45.0
+set station_margin 40.0
+set arrivals_file $root/constraints/port_arrivals.tsv
+set arrival_modes {func shift}
+if {![file isfile $arrivals_file]} {
+  puts "budget: constraints/port_arrivals.tsv is missing"
+  exit 1
+}
+set measured {}
+set number 0
+set channel [open $arrivals_file]
+foreach line [split [read $channel] \n] {
+  incr number
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  lassign $fields mode corner instance partition port earliest pin launchers
+  if {[llength $fields] != 8 || $corner ne "fast" || ![string is double -strict $earliest]} {
+    puts "budget: constraints/port_arrivals.tsv line $number is not a fast-corner row of 8 fields"
+    exit 1
+  }
+  set time [expr {1000 * $earliest}]
+  set station [expr {[regexp {_station\.} $launchers] ? 1 : 0}]
+  if {[dict exists $measured $partition $port]} {
+    lassign [dict get $measured $partition $port] first seen known
+    set time [expr {min($time, $first)}]
+    set station [expr {$station || $known}]
+  } else {
+    set seen {}
+  }
+  dict set measured $partition $port [list $time [lsort -unique [concat $seen [list $mode/$instance]]] $station]
+}
+close $channel
+
+set minima {}
+set missing {}
+foreach partition $partitions {
+  set instances [lmap instance [get_cells -filter "ref_name == $partition" *] { get_full_name $instance }]
+  dict for {port entry} [dict get $budgets $partition] {
+    if {![dict exists $entry input]} continue
+    set wanted {}
+    foreach mode $arrival_modes { foreach instance $instances { lappend wanted $mode/$instance } }
+    if {![dict exists $measured $partition $port]} {
+      lappend missing "$partition $port: no measured arrival"
+      continue
+    }
+    lassign [dict get $measured $partition $port] time seen station
+    set absent {}
+    foreach key $wanted {
+      if {$key ni $seen} { lappend absent $key }
+    }
+    if {[llength $absent]} {
+      lappend missing "$partition $port: no measured arrival in [join $absent {, }]"
+      continue
+    }
+    set margin [expr {$layout_margin + ($station ? $station_margin : 0)}]
+    dict set minima $partition $port [expr {max(0, 5 * int(floor(($time - $margin) / 5.0)))}]
+  }
+}
+if {[llength $missing]} {
+  foreach line $missing { puts "budget: $line in constraints/port_arrivals.tsv" }
+  exit 1
+}
+
+
 # the generated constraints and the sign-off entries: ports of one channel
 # and direction that need the same budget share one line
 proc channel_of {port} {
@@ -181,7 +252,8 @@ foreach partition $partitions {
   set groups {}
   foreach port [lsort [dict keys [dict get $budgets $partition]]] {
     dict for {direction value} [dict get $budgets $partition $port] {
-      dict lappend groups [list [channel_of $port] $direction $value] $port
+      set minimum [expr {$direction eq "input" ? [dict get $minima $partition $port] : 0}]
+      dict lappend groups [list [channel_of $port] $direction $value $minimum] $port
     }
   }
 
@@ -193,6 +265,9 @@ foreach partition $partitions {
   puts $sdc [format "# (%.1f ps) from a top pin, at %.4f kohm and %.4f fF per um, rounded up to" [wire_delay $feedthrough_wire_um] $wire_r $wire_c]
   puts $sdc "# 5 ps (the top netlist is timed before layout repair, so unsized drivers"
   puts $sdc "# count against the band wire)"
+  puts $sdc "# input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less"
+  puts $sdc [format "# %.0f ps, and %.0f ps more where a station register launches it, rounded down to" $layout_margin $station_margin]
+  puts $sdc "# 5 ps and never below 0; output minima are 0"
   puts $sdc ""
   puts $sdc "# station band drivers and loads"
   puts $sdc "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[all_inputs\]"
@@ -202,7 +277,7 @@ foreach partition $partitions {
   puts $sdc "set core \[at_mean_arrival core_clk\]"
   set previous ""
   foreach key [lsort -index 0 [dict keys $groups]] {
-    lassign $key channel direction value
+    lassign $key channel direction value minimum
     if {$channel ne $previous} {
       puts $sdc ""
       puts $sdc "# $channel"
@@ -211,22 +286,24 @@ foreach partition $partitions {
     set ports "\[get_ports {[dict get $groups $key]}\]"
     set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
     puts $sdc "$command {*}\$core -max $value $ports"
-    puts $sdc "$command {*}\$core -min 0 $ports"
+    puts $sdc "$command {*}\$core -min $minimum $ports"
   }
   close $sdc
 
   set toml [open $work/$partition.toml w]
+  puts $toml "# generated by $source_note, with input minima from"
+  puts $toml "# constraints/port_arrivals.tsv, as in constraints/${partition}_budget.sdc"
   puts $toml "\[\[timing.port\]\]"
   puts $toml "name = \[\"*\"\]"
   puts $toml "driver = \"BUFx2_ASAP7_75t_R\""
   puts $toml [format "load_ff = %.2f" $load]
   foreach key [lsort -index 0 [dict keys $groups]] {
-    lassign $key channel direction value
+    lassign $key channel direction value minimum
     set names [lmap port [dict get $groups $key] { format {"%s"} $port }]
     puts $toml ""
     puts $toml "\[\[timing.port\]\]"
     puts $toml "name = \[[join $names {, }]\]"
-    puts $toml [format "%s_ns = \[0.0, %.3f\]" $direction [expr {$value / 1000.0}]]
+    puts $toml [format "%s_ns = \[%.3f, %.3f\]" $direction [expr {$minimum / 1000.0}] [expr {$value / 1000.0}]]
   }
   close $toml
   puts "budget: build/budget/${partition}_budget.sdc and build/budget/$partition.toml"
@@ -242,9 +319,20 @@ foreach partition $partitions {
     continue
   }
   set committed {}
+  set committed_minima {}
   foreach line [split [read [open $committed_file]] \n] {
     if {[regexp {^set_(input|output)_delay \S+ -max (\S+) \[get_ports \{([^\}]*)\}\]} $line -> direction value names]} {
       foreach port $names { dict set committed $port $direction $value }
+    }
+    if {[regexp {^set_input_delay \S+ -min (\S+) \[get_ports \{([^\}]*)\}\]} $line -> value names]} {
+      foreach port $names { dict set committed_minima $port $value }
+    }
+  }
+  dict for {port value} [dict get $minima $partition] {
+    if {![dict exists $committed_minima $port]} {
+      lappend short "$partition $port: no committed input minimum, $value ps derived"
+    } elseif {[dict get $committed_minima $port] > $value} {
+      lappend short "$partition $port: input minimum [dict get $committed_minima $port] ps, $value ps derived"
     }
   }
   dict for {port entry} [dict get $budgets $partition] {

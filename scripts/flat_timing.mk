@@ -35,7 +35,7 @@ $(flat_timing_dir)/$(1)_$(2).rpt: $$(wildcard $$(call flat_timing_inputs,$(1),$(
 	@mkdir -p $$(@D)
 	@FLAT_TOP=$(FLAT_TIMING_TOP) FLAT_PARTITIONS="$(FLAT_TIMING_PARTITIONS)" FLAT_CONFIG=$(FLAT_TIMING_CONFIG) \
 	  FLAT_RUNS=$(FLAT_TIMING_RUNS) FLAT_WORK=$(flat_timing_dir) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	  FLAT_SPEF_AGAIN=$(FLAT_SPEF_AGAIN) \
+	  FLAT_SPEF_AGAIN=$(FLAT_SPEF_AGAIN) FLAT_ARRIVALS=$(flat_timing_dir)/$(1)_$(2).arrivals \
 	  $(FLAT_TIMING_TOOL) -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl \
 	  > $$@.new 2>&1; \
 	status=$$$$?; \
@@ -63,3 +63,18 @@ flat-timing: $(flat_timing_reports)
 	done > $(flat_timing_dir)/summary.txt
 	@cat $(flat_timing_dir)/summary.txt
 	@! grep -qv ' PASS in [0-9]* s$$' $(flat_timing_dir)/summary.txt
+
+# the earliest arrivals at the partitions' inputs at FF, which make budget
+# takes its minimum input delays from; PORT_ARRIVALS_RUN names the layouts
+PORT_ARRIVALS_RUN ?= $(FLAT_TIMING_RUNS)
+port_arrivals_reports = $(foreach mode,$(FLAT_TIMING_MODES),$(flat_timing_dir)/$(mode)_fast.rpt)
+
+.PHONY: update-port-arrivals
+update-port-arrivals: $(port_arrivals_reports)
+	@for report in $^; do \
+	  test -s $${report%.rpt}.arrivals || { echo "no input arrivals from $$report"; exit 1; }; \
+	done
+	{ echo "# earliest data arrival at each partition input (ns) from the mean clock arrival at its"; \
+	  echo "# instance's registers, flat timing at FF of $(PORT_ARRIVALS_RUN); written by make update-port-arrivals"; \
+	  echo "# mode corner instance partition port earliest pin launching registers"; \
+	  cat $(port_arrivals_reports:.rpt=.arrivals); } > constraints/port_arrivals.tsv

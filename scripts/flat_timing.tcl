@@ -11,6 +11,11 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
 set runs [file join $root [setting FLAT_RUNS build/signoff]]
 set toml [file join $root [setting FLAT_CONFIG signoff/$top.toml]]
+set arrivals_file [setting FLAT_ARRIVALS ""]
+if {$arrivals_file ne ""} {
+  set arrivals_file [file join $root $arrivals_file]
+  file delete -force $arrivals_file
+}
 
 # hardened partitions by level; every instance of one gets its own SPEF
 dict set hierarchy trembler_lb {ctx_slice border_store}
@@ -468,6 +473,103 @@ if {![llength $instances]} {
     puts [format "flat: port spread %s %s %.4f ns over %d registers" $mode $corner \
       [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) / 1000}] [llength $times]]
   }
+}
+
+
+# earliest data arrival at the partitions' inputs
+
+# counted from the mean clock arrival at the registers of each instance, as
+# the budgets count their minimum input delays, which every arrival must meet
+set minima {}
+foreach partition $partitions {
+  set budget_file $root/constraints/${partition}_budget.sdc
+  if {![file isfile $budget_file]} continue
+  set channel [open $budget_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_input_delay \S+ -min (\S+) \[get_ports \{([^\}]*)\}\]} $line -> value names]} {
+      foreach port $names { dict set minima $partition $port $value }
+    }
+  }
+  close $channel
+}
+
+set instance_times {}
+dict for {name time} $arrivals {
+  set instance [owner $name]
+  if {$instance ne ""} { dict lappend instance_times $instance $time }
+}
+
+set arrival_rows {}
+dict for {partition names} $partition_instances {
+  foreach instance $names {
+    if {![dict exists $instance_times $instance]} {
+      fail "$instance: no $skew_clock register to count input arrivals from"
+      continue
+    }
+    set times [dict get $instance_times $instance]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+    set earliest {}
+    foreach pin [get_pins -quiet -filter "direction == input" $instance/*] {
+      if {[llength [get_property $pin clocks]]} continue
+      regexp {^([^\[]+)} [get_name $pin] -> port
+
+      # the arrival at the top's driver of the pin's net, which equals the
+      # pin's own; the timer refuses some partition pins (STA-0130)
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_ports -quiet -filter "direction == input" -of_objects $net]
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} { set driver $other }
+      }
+      if {$driver eq ""} {
+        fail "[get_full_name $pin] has no driver in $top"
+        continue
+      }
+      with_output_to_variable text [list report_arrival -digits 4 $driver]
+      set early {}
+      foreach {match rise fall} [regexp -all -inline "\\($skew_clock \\^\\) r (\\S+?):\\S+ f (\\S+?):" $text] {
+        lappend early {*}[lsearch -all -inline -not [list $rise $fall] ---]
+      }
+      if {![llength $early]} {
+        if {[dict exists $minima $partition $port]} { fail "[get_full_name $pin] has no arrival from $skew_clock" }
+        continue
+      }
+      set time [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+      set launchers {}
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        set name [get_full_name $start]
+        if {![get_property $start is_port]} { set name [get_full_name [get_cells -of_objects $start]] }
+        lappend launchers [regsub -all {\[[0-9]+\]} $name {[*]}]
+      }
+      if {[dict exists $earliest $port]} {
+        lassign [dict get $earliest $port] first first_pin known
+        set launchers [concat $known $launchers]
+        if {$first <= $time} { set time $first; set pin $first_pin }
+      }
+      dict set earliest $port [list $time $pin [lsort -unique $launchers]]
+    }
+
+    dict for {port entry} $earliest {
+      lassign $entry time pin launchers
+      set limit [expr {[dict exists $minima $partition $port] ? [dict get $minima $partition $port] : ""}]
+      puts [format "flat: input %s %s %s %s %+.4f ns, budget -min %s" $mode $corner $instance $port \
+        [expr {$time / 1000}] [expr {$limit eq "" ? "none" : [format "%.4f ns" [expr {$limit / 1000.0}]]}]]
+      if {$limit ne "" && $time < $limit} {
+        fail [format "%s arrives %+.4f ns from the mean clock arrival of %s, before the budget's -min %.4f ns" \
+          [get_full_name $pin] [expr {$time / 1000}] $instance [expr {$limit / 1000.0}]]
+      }
+      lappend arrival_rows [join [list $mode $corner $instance $partition $port \
+        [format %.4f [expr {$time / 1000}]] [get_full_name $pin] [join $launchers " "]] \t]
+    }
+  }
+}
+
+# FLAT_ARRIVALS keeps the figures for the budgets; written only once all are in
+if {$arrivals_file ne ""} {
+  set channel [open $arrivals_file.new w]
+  puts $channel [join $arrival_rows \n]
+  close $channel
+  file rename -force $arrivals_file.new $arrivals_file
 }
 
 

@@ -25,7 +25,8 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# port budgets from the top, as constraints/border_store_budget.sdc gives them
+# port budgets from the top, as constraints/border_store_budget.sdc gives them;
+# input minima from the earliest arrivals in constraints/port_arrivals.tsv
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -33,43 +34,43 @@ load_ff = 10.21
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.0, 0.180]
+input_ns = [0.015, 0.180]
 
 [[timing.port]]
 name = ["flt_rbeat_data"]
-output_ns = [0.0, 0.065]
+output_ns = [0.000, 0.065]
 
 [[timing.port]]
 name = ["flt_rbeat_ready"]
-input_ns = [0.0, 0.170]
+input_ns = [0.000, 0.170]
 
 [[timing.port]]
 name = ["flt_rbeat_valid"]
-output_ns = [0.0, 0.190]
+output_ns = [0.000, 0.190]
 
 [[timing.port]]
 name = ["flt_req_column", "flt_req_data", "flt_req_plane"]
-input_ns = [0.0, 0.165]
+input_ns = [0.000, 0.165]
 
 [[timing.port]]
 name = ["flt_req_credit"]
-output_ns = [0.0, 0.235]
+output_ns = [0.000, 0.235]
 
 [[timing.port]]
 name = ["flt_req_valid"]
-input_ns = [0.0, 0.225]
+input_ns = [0.015, 0.225]
 
 [[timing.port]]
 name = ["flt_req_write"]
-input_ns = [0.0, 0.175]
+input_ns = [0.045, 0.175]
 
 [[timing.port]]
 name = ["scan_in"]
-input_ns = [0.0, 0.375]
+input_ns = [0.010, 0.375]
 
 [[timing.port]]
 name = ["scan_out"]
-output_ns = [0.0, 0.375]
+output_ns = [0.000, 0.375]
 
 [[crossing]]
 scheme = "static"

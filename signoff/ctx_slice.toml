@@ -21,7 +21,8 @@ vars = { core_period = "10000" }
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# port budgets from the top, as constraints/ctx_slice_budget.sdc gives them
+# port budgets from the top, as constraints/ctx_slice_budget.sdc gives them;
+# input minima from the earliest arrivals in constraints/port_arrivals.tsv
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -29,63 +30,63 @@ load_ff = 10.21
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.0, 0.180]
+input_ns = [0.000, 0.180]
 
 [[timing.port]]
 name = ["eng_rbeat_chroma", "eng_rbeat_corner", "eng_rbeat_ctx", "eng_rbeat_last", "eng_rbeat_luma"]
-output_ns = [0.0, 0.075]
+output_ns = [0.000, 0.075]
 
 [[timing.port]]
 name = ["eng_rbeat_ready"]
-input_ns = [0.0, 0.175]
+input_ns = [0.000, 0.175]
 
 [[timing.port]]
 name = ["eng_rbeat_valid"]
-output_ns = [0.0, 0.190]
+output_ns = [0.000, 0.190]
 
 [[timing.port]]
 name = ["eng_rreq_beats", "eng_rreq_corner_filter", "eng_rreq_edge", "eng_rreq_filter", "eng_rreq_left_cb", "eng_rreq_left_cr", "eng_rreq_left_luma", "eng_rreq_start", "eng_rreq_strength"]
-input_ns = [0.0, 0.165]
+input_ns = [0.000, 0.165]
 
 [[timing.port]]
 name = ["eng_rreq_credit"]
-output_ns = [0.0, 0.285]
+output_ns = [0.000, 0.285]
 
 [[timing.port]]
 name = ["eng_rreq_valid"]
-input_ns = [0.0, 0.220]
+input_ns = [0.000, 0.220]
 
 [[timing.port]]
 name = ["eng_wbeat_addr", "eng_wbeat_chroma", "eng_wbeat_ctx", "eng_wbeat_luma"]
-input_ns = [0.0, 0.165]
+input_ns = [0.000, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_credit"]
-output_ns = [0.0, 0.240]
+output_ns = [0.000, 0.240]
 
 [[timing.port]]
 name = ["eng_wbeat_valid"]
-input_ns = [0.0, 0.225]
+input_ns = [0.000, 0.225]
 
 [[timing.port]]
 name = ["scan_in"]
-input_ns = [0.0, 0.375]
+input_ns = [0.000, 0.375]
 
 [[timing.port]]
 name = ["scan_out"]
-output_ns = [0.0, 0.375]
+output_ns = [0.000, 0.375]
 
 [[timing.port]]
 name = ["seq_frame_start"]
-input_ns = [0.0, 0.220]
+input_ns = [0.010, 0.220]
 
 [[timing.port]]
 name = ["seq_row_beats"]
-input_ns = [0.0, 0.200]
+input_ns = [0.015, 0.200]
 
 [[timing.port]]
 name = ["seq_row_done"]
-output_ns = [0.0, 0.260]
+output_ns = [0.000, 0.260]
 
 [[crossing]]
 scheme = "static"
