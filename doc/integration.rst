@@ -314,6 +314,43 @@ registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
      - 66.7 ps
      - the top's sign-off
 
+The 2,598 registers that capture the engine and filter inputs straight
+from their pins (the ``data_q`` registers of the four ``u_wbeat_station``
+and four ``u_rreq_station`` copies and of ``u_flt_req_station``) sit behind
+nine clock gates of their own. In the run of
+``runs/2026-12-25-top-port-hold.rst``, which is not part of release 1.0,
+each of these gates is clocked by a buffer of its own from a net three or four
+levels higher in the tree, so that its registers arrive before the mean
+and the hold of the zero minimum input delay is met with one hold cell a
+port in place of two or three buffers. The mean moves with them, and the
+figures of that run below replace those of the table above for the top.
+
+.. list-table:: Clock arrival with the input registers clocked early
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk``, mean over the top's registers (sign-off)
+     - 362.1 ps
+     - 209.5 ps
+   * - input registers behind the nine gates, from that mean (the flow's
+       extraction)
+     - -37.7 to -21.1 ps
+     - -23.5 to -13.9 ps
+   * - furthest port register from the mean (sign-off ``clocks``, bar
+       44.4 ps)
+     - 38.1 ps
+     - 23.8 ps
+   * - each partition copy's port registers, from the mean of the top's
+       port registers (flat timing)
+     - +11.1 to +14.4 ps
+     - +12.4 to +17.3 ps
+
+The input registers keep over 150 ps of setup slack at SS. The output
+budgets are unchanged and count from the new mean, 11 ps earlier at SS than
+in release 1.0.
+
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. While ``core_rst_n`` is asserted every
 ready and valid at the engine and filter ports and ``reg_ack`` are low, and
@@ -391,6 +428,10 @@ hold buffer of the final netlist back through buffers to its source
 the first group's delays, which was not tried. Chains in tree order removed
 most of the second group in a trial of the top
 (``runs/2026-12-24-top-scan-order.rst``), which is not part of release 1.0.
+With those chains, the input registers clocked early and each input buffer
+sized to a hold cell, a later run of the top
+(``runs/2026-12-25-top-port-hold.rst``) kept 981 hold buffers, 860 of them
+on the inputs (see Clocks, modes and resets).
 
 The interface places these obligations on the neighbours:
 
@@ -462,7 +503,8 @@ endpoint or startpoint at the clock edge and adds the band wire, 56 um
 ``scan_en``, with their four-cycle multicycle path) gets no budget, and the
 partition's own constraints time it. The committed budgets in
 ``constraints/<partition>_budget.sdc`` must cover what the script derives,
-and the partitions are built and signed off to them. The hand-off carries
+with a maximum no lower and a minimum no higher, and the partitions are
+built and signed off to them. The hand-off carries
 the derived budgets. Each partition's sign-off configuration repeats its
 committed budgets as port limits. In the release run
 (``runs/2026-12-24-release-1.0.rst``) ``make budget`` derived exactly the
@@ -518,10 +560,180 @@ committed budgets below.
      - 375
      - 375
 
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is launched by a register of the top, so its data
+reaches the partition no sooner than that register's clock edge plus its
+clock-to-output time, wire and buffers. ``make update-port-arrivals`` takes
+the earliest arrival at each partition pin from the flat timing at FF in
+``func`` and ``shift``, counted from the mean clock arrival at the
+registers of that partition copy, which is the reference of the budgets
+(``at_mean_arrival core_clk``). It writes them into
+``constraints/port_arrivals.tsv``, and ``make budget`` sets each input's
+minimum to the earliest arrival over every copy and both modes, less a
+margin, rounded down to 5 ps and never below 0.
+
+The margin is 45 ps on every input for the top's later layouts. Two new
+layouts of the top, against partitions rebuilt with minima, moved single
+nets by up to 33.6 ps against the release run and the payload buses by up
+to 8 ps. The largest move was the border store's ``core_rst_n``, whose
+reset register took a clock branch 22 ps earlier and a lighter load.
+Inputs launched by a station register get 40 ps more, because the stations
+also capture the engine and filter inputs and may be moved to a clock
+branch up to 40 ps earlier to save the top's hold buffers on those inputs.
+The figure stops at the output of the top's last driver, without the wire
+to the partition pin, and the partition's own timing adds its model driver
+to the minimum, so both errors are on the safe side.
+
+The figures come from the layouts of the release run
+(``runs/2026-12-24-release-1.0.rst``). ``func`` and ``shift`` gave the
+same figures. FF sets the minima because delays are shortest there, and the
+flat timing checks them at SS as well.
+
+.. list-table:: Earliest arrival at ``ctx_slice`` inputs at FF and minimum input delay (ps)
+   :header-rows: 1
+
+   * - inputs
+     - launched by
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - margin
+     - minimum
+   * - ``eng_rreq`` payload
+     - ``u_rreq_station.data_q``
+     - 24.4
+     - 26.3
+     - 26.4
+     - 18.7
+     - 85
+     - 0
+   * - ``eng_rreq_valid``
+     - ``u_rreq_station.valid_q``, valid reset synchroniser
+     - 44.6
+     - 37.3
+     - 41.1
+     - 40.0
+     - 85
+     - 0
+   * - ``eng_wbeat`` payload
+     - ``u_wbeat_station.data_q``
+     - 21.7
+     - 20.0
+     - 26.4
+     - 21.9
+     - 85
+     - 0
+   * - ``eng_wbeat_valid``
+     - ``u_wbeat_station.valid_q``, valid reset synchroniser
+     - 56.0
+     - 53.5
+     - 50.0
+     - 53.4
+     - 85
+     - 0
+   * - ``eng_rbeat_ready``
+     - ``u_rbeat_station.ready_q``
+     - 60.0
+     - 35.7
+     - 35.3
+     - 39.5
+     - 85
+     - 0
+   * - ``seq_frame_start``
+     - ``u_sequencer.frame_start_q``
+     - 92.7
+     - 59.7
+     - 58.6
+     - 61.8
+     - 45
+     - 10
+   * - ``seq_row_beats``
+     - ``u_sequencer.beats_q``
+     - 78.7
+     - 60.3
+     - 65.9
+     - 63.0
+     - 45
+     - 15
+   * - ``core_rst_n``
+     - ``slice_rst_n_q``
+     - 37.9
+     - 39.9
+     - 30.8
+     - 29.8
+     - 45
+     - 0
+   * - ``scan_in``
+     - the top's ``scan_in`` pins
+     - 76.2
+     - 37.5
+     - 56.5
+     - 35.3
+     - 45
+     - 0
+
+.. list-table:: Earliest arrival at ``border_store`` inputs at FF and minimum input delay (ps)
+   :header-rows: 1
+
+   * - inputs
+     - launched by
+     - ``u_border``
+     - margin
+     - minimum
+   * - ``flt_req`` column, data and plane
+     - ``u_flt_req_station.data_q``
+     - 27.0
+     - 85
+     - 0
+   * - ``flt_req_write``
+     - ``u_flt_req_station.data_q``
+     - 130.9
+     - 85
+     - 45
+   * - ``flt_req_valid``
+     - ``u_flt_req_station.valid_q``, valid reset synchroniser
+     - 103.8
+     - 85
+     - 15
+   * - ``flt_rbeat_ready``
+     - ``u_flt_rbeat_station.ready_q``
+     - 43.5
+     - 85
+     - 0
+   * - ``core_rst_n``
+     - ``border_rst_n_q``
+     - 63.6
+     - 45
+     - 15
+   * - ``scan_in``
+     - the top's ``scan_in`` pins
+     - 57.7
+     - 45
+     - 10
+
+A partition's chains start at the top's ``scan_in`` pins, so its
+``scan_in`` figure is the top's own minimum of 0 at those pins plus the
+top's buffers and wire. ``constraints/mode_shift.sdc`` sets only the
+maximum on scan inputs, so a partition keeps its budget's minimum while
+shifting and the top keeps 0.
+
+The write beat and filter request payloads carry nearly all of the
+partitions' input hold buffers (783 of the 795 in each slice and 603 of
+the 615 in the border store in the release run), and they keep a minimum
+of 0, because their earliest bits arrive only 20 and 27 ps after the mean.
+
+Flat timing
+~~~~~~~~~~~
+
 The flat timing reads every level's routed netlist and extracted parasitics
 (each partition copy's by its instance path), links the whole top and times
 it in both modes at SS and FF with the top's constraints, then measures the
-clock arrival at the port registers of every partition copy.
+clock arrival at the port registers of every partition copy. It also
+measures the earliest arrival at every partition input as above, and fails
+where one comes before its budget's minimum.
 
 .. list-table:: Worst slack in the release run (ps)
    :header-rows: 1

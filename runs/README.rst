@@ -232,3 +232,16 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 32,779
      - 547.776 x 218.16
      - ``2026-12-24-top-scan-order.rst``
+   * - 2026-12-25
+     - ``trembler_lb``
+     - chains in tree order, input registers clocked early, port buffers
+       sized to hold cells; route, eight sign-off checks, flat timing;
+       hold buffers 8,464 to 981; not in release 1.0
+     - +50.9
+     - 0
+     - +11.2 at FF
+     - none
+     - 0
+     - 26,802
+     - 547.776 x 218.16
+     - ``2026-12-25-top-port-hold.rst``
