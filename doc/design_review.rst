@@ -399,9 +399,9 @@ Review of the second floorplan
 The second floorplan (slices 0, 2 and 1 west of the sensor column, slice 3
 and the border store east of it, every partition at 52%) and the one-beat
 reads at any start column were reviewed by reading, against the
-requirements, before the layout was built from them. The reviewer recomputed
-the outline, the pin slots, the bump plan and the latencies, and worked six
-cases of the one-beat scheme through the interface (boundary copies, a read
+requirements, before the layout was built from them. The outline, the pin
+slots, the bump plan and the latencies were recomputed, and six cases of the
+one-beat scheme were worked through the interface (boundary copies, a read
 and a write of one column at one edge, a read of the next superblock row
 ahead of the last write, reset) without finding a fault there.
 
@@ -471,3 +471,84 @@ ahead of the last write, reset) without finding a fault there.
      - ``doc/floorplan.rst`` (Power) gives them: 1% in each partition, 2% at
        the top, the sensor net's 2% at the top.
      - sign-off ``ir`` at each level
+
+Findings of the power and area recovery
+---------------------------------------
+
+These came from the power report and the hold buffers of the release 1.0
+run, after RTL freeze. P1 changed the RTL, the rest the flow and the
+budgets. Each is closed by the release 1.1 run
+(``runs/2026-12-25-release-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - The memories' views charge 1.345 pJ on every clock edge whether or
+       not the memory is accessed, and every memory clock ran in every
+       cycle. On ``test=workload`` the memories took 61.7 of the slice's
+       72.1 mW and 82.6 of the border store's 90.6 mW (with the
+       specification's 1.5 and 2 mW a memory), while ``ren_in`` is high in
+       41 to 46% of cycles, ``wen_in`` in 18% and ``ce_in`` in 43%.
+     - Each memory clock pin has a clock gate of its own, enabled by the
+       net on the memory's enable pin and opened by ``test_mode``
+       (``doc/plan.rst``, Memory clocks).
+     - sign-off ``power`` and ``goals`` at each level; bench, gatesim,
+       equiv, rtl and mutants at each partition
+       (``runs/2026-12-25-memory-clock-gating.rst``)
+   * - P2
+     - moderate
+     - The memories need 50 ps of hold on their inputs, and the tree
+       clocked them with the registers, so every write data bit of the
+       border store took hold buffers (1,641 of 2,480 in release 1.0, 1,933
+       once the memory clocks were gated); the counting by driver placed
+       them behind flip-flops through the request queue's mux.
+     - The memory clock pins are clocked 50 ps ahead of the registers in
+       both partitions (``flow/common/memory_clocks.tcl``).
+     - ``runs/2026-12-25-border_store-hold.rst``;
+       ``scripts/hold_sources.py --destinations``
+   * - P3
+     - moderate
+     - The hold repair padded ends that already met its 10 ps margin:
+       about 650 buffers in the border store after global routing, and at
+       the top 1,287 buffers for 21 input paths under the margin.
+     - The partitions' repairs pad only ends under the margin; the top's
+       port buffers are sized as hold cells to 24 ps before its repair.
+     - ``runs/2026-12-25-border_store-hold.rst``,
+       ``runs/2026-12-25-top-port-hold.rst``
+   * - P4
+     - moderate
+     - The top's engine and filter inputs have a minimum delay of 0 at the
+       mean arrival, and their registers were clocked near that mean, so
+       each missed hold by about 45 ps at FF while it kept over 250 ps of
+       setup at SS: 6,138 buffers.
+     - The nine gates of those registers are clocked from earlier taps of
+       the tree, their earliest register 30 ps before the mean at SS
+       (``flow/common/early_clock.tcl``), within the 44.4 ps that sign-off
+       allows port registers.
+     - ``runs/2026-12-25-top-port-hold.rst``; sign-off ``clocks`` and flat
+       timing
+   * - P5
+     - low
+     - The top's own chains followed placement order, and 2,263 hold
+       buffers sat on their links.
+     - The top's chains are restitched in tree order, as the partitions'
+       are.
+     - ``runs/2026-12-24-top-scan-order.rst``; ``make scan-trembler_lb``
+   * - P6
+     - low
+     - The partition budgets assumed a minimum input delay of 0, though
+       every partition input is launched by a top register.
+     - Minima from the earliest arrival at FF less a margin
+       (``doc/integration.rst``, Minimum input delays). The data buses
+       arrive 20 to 27 ps after the mean, under the margin, so they keep 0
+       and the gain is small.
+     - ``runs/2026-12-25-partition-minima.rst``; flat timing checks every
+       arrival against its minimum

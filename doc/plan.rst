@@ -273,8 +273,8 @@ The eight write gates of a slice share one enable and are kept apart, so
 that each stands next to its memory and its branch of the clock tree is as
 short as the read gate's. Synthesis keeps every instantiated gate.
 
-Each enable is decoded from registers of the request logic, with no port in
-its cone, and must meet the gate's setup at SS in the cycle before the access.
+Each enable is decoded from registers of the request logic and must meet the
+gate's setup at SS in the cycle before the access.
 The gate's latch takes the enable while ``core_clk`` is low, so the memory
 sees the rising edge at which ``ren_in``, ``wen_in`` or ``ce_in`` is high, the
 same edge as with a free clock, and read latency is unchanged. In scan shift
@@ -284,23 +284,64 @@ registers from its first edge, so the enables are low and the gates stay
 closed until the first access after the reset, which clocks its memory on the
 same edge as before.
 
-The figures below come from the gating trial, the build of ``2856e02`` with
-this change, laid out and signed off (``slack``, ``clocks``, ``power``) per
-partition. Clock arrivals are late arrivals on the flow's extracted wires,
-and the release run is that of ``b550ca1``.
+The memories need 50 ps of hold on their inputs, so the tree builder clocks
+each memory pin about 50 ps ahead of the registers
+(``flow/common/memory_clocks.tcl``), through its gate and one clock buffer.
+The read paths gain that time, and the paths into the memories and the gate
+enables give it up.
 
-.. list-table:: Gate enable paths, sign-off slack of the gating trial
+The figures below come from three runs. Release 1.0 is the run of
+``b550ca1``. The gating trial is the build of ``2856e02`` with this change
+and the release 1.0 flow, laid out and signed off (``slack``, ``clocks``,
+``power``) per partition, its clock arrivals taken on the flow's extracted
+wires. Release 1.1 is the run of ``runs/2026-12-25-release-1.1.rst``, timed
+as sign-off times it, on its extracted parasitics.
+
+.. list-table:: Memory paths, worst slack in ps (a dash where not measured)
    :header-rows: 1
 
-   * - level
-     - setup at SS (ps)
-     - hold at FF (ps)
-   * - ``ctx_slice``
+   * - level, run
+     - gate enable, setup at SS
+     - gate enable, hold at FF
+     - read data, setup at SS
+     - memory inputs, setup at SS
+     - memory inputs, hold at FF
+   * - ``ctx_slice``, release 1.0
+     -
+     -
+     - +514.7
+     -
+     -
+   * - ``ctx_slice``, gating trial
      - +75.2
      - +136.8
-   * - ``border_store``
+     - +495.3
+     -
+     -
+   * - ``ctx_slice``, release 1.1
+     - +55.1
+     - +169.5
+     - +558.5
+     - +93.6
+     - +25.1
+   * - ``border_store``, release 1.0
+     -
+     -
+     -
+     - +213.8
+     -
+   * - ``border_store``, gating trial
      - +242.5
      - +108.0
+     -
+     - +209.1
+     -
+   * - ``border_store``, release 1.1
+     - +276.2
+     - +124.2
+     - +513.1
+     - +252.3
+     - +20.6
 
 .. list-table:: Clock arrival at SS and FF, mean (least to most), ps
    :header-rows: 1
@@ -310,7 +351,7 @@ and the release run is that of ``b550ca1``.
      - memory pins at SS
      - registers at FF
      - memory pins at FF
-   * - ``ctx_slice``, release run
+   * - ``ctx_slice``, release 1.0
      - 271.5 (261.1 to 283.5)
      - 275.4 (267.6 to 280.2)
      - 162.8 (154.5 to 172.5)
@@ -320,7 +361,12 @@ and the release run is that of ``b550ca1``.
      - 290.4 (282.2 to 296.4)
      - 170.8 (163.3 to 185.9)
      - 176.1 (170.2 to 183.5)
-   * - ``border_store``, release run
+   * - ``ctx_slice``, release 1.1
+     - 302.4 (292.6 to 311.6)
+     - 253.9 (247.0 to 262.3)
+     - 182.5 (170.9 to 192.5)
+     - 153.1 (148.2 to 158.5)
+   * - ``border_store``, release 1.0
      - 264.2 (250.0 to 280.6)
      - 263.6 (257.1 to 275.5)
      - 155.2 (145.0 to 167.0)
@@ -330,6 +376,11 @@ and the release run is that of ``b550ca1``.
      - 268.9 (260.7 to 277.2)
      - 158.3 (148.4 to 166.8)
      - 158.9 (152.3 to 167.9)
+   * - ``border_store``, release 1.1
+     - 286.6 (277.9 to 302.0)
+     - 243.6 (233.0 to 254.4)
+     - 170.3 (159.9 to 180.0)
+     - 144.1 (136.5 to 150.0)
 
 .. list-table:: Power on ``test=workload``, mW
    :header-rows: 1
@@ -342,7 +393,7 @@ and the release run is that of ``b550ca1``.
      - sequential
      - combinational
      - leakage
-   * - ``ctx_slice``, release run
+   * - ``ctx_slice``, release 1.0
      - 72.1
      - 61.7
      - 6.20 to 6.23
@@ -358,7 +409,7 @@ and the release run is that of ``b550ca1``.
      - 4.30
      - 4.21
      - 1.05
-   * - ``border_store``, release run
+   * - ``border_store``, release 1.0
      - 90.6
      - 82.6
      - 3.16 to 3.17
