@@ -245,3 +245,36 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 26,802
      - 547.776 x 218.16
      - ``2026-12-25-top-port-hold.rst``
+   * - 2026-12-25
+     - ``ctx_slice``, ``border_store``
+     - memory clocks gated (RTL); route, physical and functional sign-off checks; power 38.4 and 63.1 mW
+     - +35.3, +194.8
+     - 0
+     - +10.3, +10.5 at FF
+     - not read
+     - not run
+     - 32,214 / 17,263
+     - 77.76 x 190.08, 171.072 x 190.08
+     - ``2026-12-25-memory-clock-gating.rst``
+   * - 2026-12-25
+     - ``border_store``
+     - memories clocked 50 ps early, repair of missed ends only; hold buffers 2,871 to 534
+     - +168.6
+     - 0
+     - +13.1 at FF
+     - not read
+     - not run
+     - 14,981
+     - 171.072 x 190.08
+     - ``2026-12-25-border_store-hold.rst``
+   * - 2026-12-25
+     - all
+     - partition input minima from the top's layout, four rounds to flat timing; no measurable gain
+     - +34.2, +228.1, +32.5
+     - 0
+     - +10.1, +6.6, +9.7 at FF
+     - not read
+     - not run
+     - not counted
+     - as release 1.0
+     - ``2026-12-25-partition-minima.rst``
