@@ -62,6 +62,12 @@ export PORT_HOLD_SETUP = 100
 # chains of slices 0 and 2 reach scan_out across the band
 export SETUP_SLACK_MARGIN = 20
 
+# and 20 ps past hold: the port budgets count from the mean arrival that
+# the constraints found after the tree, and the routed tree's mean lies up
+# to 11 ps earlier at FF, so a port path that the flow had at +12.5 ps
+# missed by 0.2 ps in the release 1.1 run
+export HOLD_SLACK_MARGIN = 20
+
 # power: a mesh on M8 and M9 from the bump plan, VDD_SENSOR from two bumps
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn_top.tcl
