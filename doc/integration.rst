@@ -257,6 +257,47 @@ each bump as points on the M9 straps under its pad.
 The top's worst points lie at the border store (VDD, 8.42 mV) and at slice 2
 (VSS, 6.73 mV).
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power runs the bench's ``test=workload`` on the final netlist at
+the signed-off period and adds the specification's 1.5 mW for each 64x64
+memory and 2 mW for each border store memory. The top counts every
+partition copy at its own run's figure. Every memory clock pin sits behind a
+clock gate of its own in release 1.1 (``doc/plan.rst``, Memory clocks). The
+memories' views charge a fixed energy on every clock-pin edge and nothing
+for an access, so the saving is the views' figure: each memory's power
+follows the share of cycles in which its clock runs. A memory whose power
+rests on the access rather than the clock would save less.
+
+.. list-table:: Power on ``test=workload``, mW
+   :header-rows: 1
+
+   * - level
+     - release 1.0
+     - release 1.1
+     - memories, 1.0 to 1.1
+     - each memory's view, 1.0 to 1.1
+   * - ``ctx_slice``
+     - 72.1
+     - 38.4
+     - 61.7 to 27.9
+     - 6.20 to 6.23, then 1.94 to 2.11
+   * - ``border_store``
+     - 90.6
+     - 63.0
+     - 82.6 to 55.1
+     - 3.16 to 3.17, then 1.44 to 1.45
+   * - ``trembler_lb``
+     - 388.8
+     - 225.7
+     - 379.5 to 216.9 (the five partitions and the sensor)
+     -
+
+The release 1.0 figures are from ``runs/2026-12-24-release-1.0.rst`` and
+those of release 1.1 from ``runs/2026-12-25-release-1.1.rst``. The sixteen
+memory clock gates of a partition take 0.02 mW together.
+
 Clocks, modes and resets
 ------------------------
 
@@ -783,15 +824,14 @@ them is an estimate.
 Open items
 ----------
 
-In the release run (``runs/2026-12-24-release-1.0.rst``) one ``make
-signoff`` from a clean clone ended with every step passed: SIGNOFF PASS at
-every level, and the scan shift test, the floorplan check, the bump
-feed-point check, the hand-off read-back and the flat timing. ``signoff run
---release`` on each level then passed too, with every figure equal to the
-recorded ones.
+Release 1.0 (``runs/2026-12-24-release-1.0.rst``) passed every step of
+``make signoff`` and ``signoff run --release`` at every level. The release
+1.1 candidate's ``make signoff`` (``runs/2026-12-25-release-1.1.rst``)
+passed at both partitions and failed at the top on one port path's hold
+and on the flat timing's check of partition input arrivals. Both stand in
+``signoff/pending`` with the third, older item.
 
-The one open item stands in ``signoff/pending``. It concerns a
-configuration that is not built.
+The oldest item concerns a configuration that is not built.
 
 .. list-table::
    :header-rows: 1
@@ -808,8 +848,8 @@ The sign-off also leaves these limits, which are not open items:
 * ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
   the border store and 242 of 1,210 at the top;
 * the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
-* the layouts hold 178,764 placed cells against the specification's
-  estimate of about 113,000, and sign-off's ``size`` check bounds the
-  synthesized cells only;
-* 8,464 of the top's 34,244 placed cells are hold buffers (see Port
-  timing), and the top's chains are not yet in tree order.
+* the release 1.1 candidate's layouts hold 166,510 placed cells against
+  the specification's estimate of about 113,000, and sign-off's ``size``
+  check bounds the synthesized cells only;
+* the slice's ``rtl`` check leaves 1,152 compare points downstream of the
+  gated memories to random simulation rather than proof.

@@ -278,3 +278,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - not counted
      - as release 1.0
      - ``2026-12-25-partition-minima.rst``
+   * - 2026-12-25
+     - all
+     - release 1.1 candidate ``3da414e``, clean make signoff: partitions PASS, top FAIL (one hold end -0.16 ps, flat arrival check)
+     - +30.1, +245.8, +61.4
+     - 0
+     - +5.3, +6.9, -0.16 at FF
+     - none
+     - deck passed
+     - 31,326 / 14,967 / 26,239
+     - as release 1.0
+     - ``2026-12-25-release-1.1.rst``
