@@ -6,8 +6,8 @@
 # 5 ps (the top netlist is timed before layout repair, so unsized drivers
 # count against the band wire)
 # input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less
-# 45 ps, and 40 ps more where a station register launches it, rounded down to
-# 5 ps and never below 0; output minima are 0
+# 45 ps, rounded down to 5 ps and never below 0; where only the top's early-clocked
+# station registers launch it, less 10 ps if that is lower; output minima are 0
 
 # station band drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -18,7 +18,7 @@ set core [at_mean_arrival core_clk]
 
 # core_rst_n
 set_input_delay {*}$core -max 180 [get_ports {core_rst_n}]
-set_input_delay {*}$core -min 15 [get_ports {core_rst_n}]
+set_input_delay {*}$core -min 5 [get_ports {core_rst_n}]
 
 # flt_rbeat
 set_output_delay {*}$core -max 65 [get_ports {flt_rbeat_data}]
@@ -29,18 +29,20 @@ set_output_delay {*}$core -max 190 [get_ports {flt_rbeat_valid}]
 set_output_delay {*}$core -min 0 [get_ports {flt_rbeat_valid}]
 
 # flt_req
-set_input_delay {*}$core -max 165 [get_ports {flt_req_column flt_req_data flt_req_plane}]
-set_input_delay {*}$core -min 0 [get_ports {flt_req_column flt_req_data flt_req_plane}]
+set_input_delay {*}$core -max 165 [get_ports {flt_req_column flt_req_plane}]
+set_input_delay {*}$core -min -5 [get_ports {flt_req_column flt_req_plane}]
 set_output_delay {*}$core -max 235 [get_ports {flt_req_credit}]
 set_output_delay {*}$core -min 0 [get_ports {flt_req_credit}]
+set_input_delay {*}$core -max 165 [get_ports {flt_req_data}]
+set_input_delay {*}$core -min -25 [get_ports {flt_req_data}]
 set_input_delay {*}$core -max 225 [get_ports {flt_req_valid}]
-set_input_delay {*}$core -min 15 [get_ports {flt_req_valid}]
+set_input_delay {*}$core -min 30 [get_ports {flt_req_valid}]
 set_input_delay {*}$core -max 175 [get_ports {flt_req_write}]
-set_input_delay {*}$core -min 45 [get_ports {flt_req_write}]
+set_input_delay {*}$core -min 55 [get_ports {flt_req_write}]
 
 # scan_in
 set_input_delay {*}$core -max 375 [get_ports {scan_in}]
-set_input_delay {*}$core -min 10 [get_ports {scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in}]
 
 # scan_out
 set_output_delay {*}$core -max 375 [get_ports {scan_out}]

@@ -6,8 +6,8 @@
 # 5 ps (the top netlist is timed before layout repair, so unsized drivers
 # count against the band wire)
 # input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less
-# 45 ps, and 40 ps more where a station register launches it, rounded down to
-# 5 ps and never below 0; output minima are 0
+# 45 ps, rounded down to 5 ps and never below 0; where only the top's early-clocked
+# station registers launch it, less 10 ps if that is lower; output minima are 0
 
 # station band drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,18 +29,30 @@ set_output_delay {*}$core -max 190 [get_ports {eng_rbeat_valid}]
 set_output_delay {*}$core -min 0 [get_ports {eng_rbeat_valid}]
 
 # eng_rreq
-set_input_delay {*}$core -max 165 [get_ports {eng_rreq_beats eng_rreq_corner_filter eng_rreq_edge eng_rreq_filter eng_rreq_left_cb eng_rreq_left_cr eng_rreq_left_luma eng_rreq_start eng_rreq_strength}]
-set_input_delay {*}$core -min 0 [get_ports {eng_rreq_beats eng_rreq_corner_filter eng_rreq_edge eng_rreq_filter eng_rreq_left_cb eng_rreq_left_cr eng_rreq_left_luma eng_rreq_start eng_rreq_strength}]
+set_input_delay {*}$core -max 165 [get_ports {eng_rreq_beats eng_rreq_filter eng_rreq_left_luma}]
+set_input_delay {*}$core -min -25 [get_ports {eng_rreq_beats eng_rreq_filter eng_rreq_left_luma}]
+set_input_delay {*}$core -max 165 [get_ports {eng_rreq_corner_filter eng_rreq_left_cb eng_rreq_left_cr}]
+set_input_delay {*}$core -min -15 [get_ports {eng_rreq_corner_filter eng_rreq_left_cb eng_rreq_left_cr}]
 set_output_delay {*}$core -max 285 [get_ports {eng_rreq_credit}]
 set_output_delay {*}$core -min 0 [get_ports {eng_rreq_credit}]
+set_input_delay {*}$core -max 165 [get_ports {eng_rreq_edge}]
+set_input_delay {*}$core -min -30 [get_ports {eng_rreq_edge}]
+set_input_delay {*}$core -max 165 [get_ports {eng_rreq_start}]
+set_input_delay {*}$core -min -35 [get_ports {eng_rreq_start}]
+set_input_delay {*}$core -max 165 [get_ports {eng_rreq_strength}]
+set_input_delay {*}$core -min -20 [get_ports {eng_rreq_strength}]
 set_input_delay {*}$core -max 220 [get_ports {eng_rreq_valid}]
 set_input_delay {*}$core -min 0 [get_ports {eng_rreq_valid}]
 
 # eng_wbeat
-set_input_delay {*}$core -max 165 [get_ports {eng_wbeat_addr eng_wbeat_chroma eng_wbeat_ctx eng_wbeat_luma}]
-set_input_delay {*}$core -min 0 [get_ports {eng_wbeat_addr eng_wbeat_chroma eng_wbeat_ctx eng_wbeat_luma}]
+set_input_delay {*}$core -max 165 [get_ports {eng_wbeat_addr}]
+set_input_delay {*}$core -min -15 [get_ports {eng_wbeat_addr}]
+set_input_delay {*}$core -max 165 [get_ports {eng_wbeat_chroma eng_wbeat_luma}]
+set_input_delay {*}$core -min -20 [get_ports {eng_wbeat_chroma eng_wbeat_luma}]
 set_output_delay {*}$core -max 240 [get_ports {eng_wbeat_credit}]
 set_output_delay {*}$core -min 0 [get_ports {eng_wbeat_credit}]
+set_input_delay {*}$core -max 165 [get_ports {eng_wbeat_ctx}]
+set_input_delay {*}$core -min -25 [get_ports {eng_wbeat_ctx}]
 set_input_delay {*}$core -max 225 [get_ports {eng_wbeat_valid}]
 set_input_delay {*}$core -min 0 [get_ports {eng_wbeat_valid}]
 
@@ -54,8 +66,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out}]
 
 # seq
 set_input_delay {*}$core -max 220 [get_ports {seq_frame_start}]
-set_input_delay {*}$core -min 10 [get_ports {seq_frame_start}]
+set_input_delay {*}$core -min 0 [get_ports {seq_frame_start}]
 set_input_delay {*}$core -max 200 [get_ports {seq_row_beats}]
-set_input_delay {*}$core -min 15 [get_ports {seq_row_beats}]
+set_input_delay {*}$core -min 0 [get_ports {seq_row_beats}]
 set_output_delay {*}$core -max 260 [get_ports {seq_row_done}]
 set_output_delay {*}$core -min 0 [get_ports {seq_row_done}]

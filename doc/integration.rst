@@ -612,24 +612,41 @@ the earliest arrival at each partition pin from the flat timing at FF in
 registers of that partition copy, which is the reference of the budgets
 (``at_mean_arrival core_clk``). It writes them into
 ``constraints/port_arrivals.tsv``, and ``make budget`` sets each input's
-minimum to the earliest arrival over every copy and both modes, less a
-margin, rounded down to 5 ps and never below 0.
+minimum from the earliest arrival over every copy and both modes, rounded
+down to 5 ps:
 
-The margin is 45 ps on every input for the top's later layouts. Two new
-layouts of the top, against partitions rebuilt with minima, moved single
-nets by up to 33.6 ps against the release run and the payload buses by up
-to 8 ps. The largest move was the border store's ``core_rst_n``, whose
-reset register took a clock branch 22 ps earlier and a lighter load.
-Inputs launched by a station register get 40 ps more, because the stations
-also capture the engine and filter inputs and may be moved to a clock
-branch up to 40 ps earlier to save the top's hold buffers on those inputs.
+- in general, the arrival less 45 ps, and never below 0. Two layouts of the
+  top, against partitions rebuilt with minima, moved single nets by up to
+  33.6 ps against the release 1.0 run and the payload buses by up to 8 ps.
+  The largest move was the border store's ``core_rst_n``, whose reset
+  register took a clock branch 22 ps earlier and a lighter load;
+- where only the data registers of the request and write-beat stations
+  launch the input (``eng_rreq`` and ``eng_wbeat`` payloads, ``flt_req``
+  column, data and plane), the arrival less 10 ps if that is lower, which
+  goes below 0. Those registers also capture the engine and filter inputs,
+  and the top clocks them on an early branch of their own (see above), so
+  their data can reach a partition pin before the partition's registers are
+  clocked. Between the two layouts of the top above, the data buses moved
+  by up to 8 ps, and the early branch is placed to 2.5 ps at SS; 10 ps
+  covers both. A margin of 15 ps cost the slice 31 um2 more cell area
+  (6,149.4 um2 against 6,118.4 um2 in the flow, a goal of 6,150).
+
 The figure stops at the output of the top's last driver, without the wire
 to the partition pin, and the partition's own timing adds its model driver
 to the minimum, so both errors are on the safe side.
 
-The figures come from the layouts of the release run
-(``runs/2026-12-24-release-1.0.rst``). ``func`` and ``shift`` gave the
-same figures. FF sets the minima because delays are shortest there, and the
+The figures are the earliest of two runs, which
+``constraints/port_arrivals.tsv`` names: the layouts of the release 1.1
+candidate run (``runs/2026-12-25-release-1.1.rst``), the first with the
+early stations, and the layouts rebuilt with the first minima below 0
+(``runs/2026-12-25-station-minima.rst``). In the second, with the same
+station clock, ``u_slice2``'s request payload arrived up to 18.5 ps earlier (``eng_rreq_start[2]`` at -20.9 ps against
+its first minimum of -20 ps); ``make update-port-arrivals
+PORT_ARRIVALS_KEEP=1`` keeps the rows of the runs before.
+There, against minima of 0 for the station payloads, the flat timing's
+arrival check failed on 31 inputs, the earliest 13.5 ps before the mean
+(``u_slice0/eng_wbeat_ctx[1]``), while flat hold itself was met at
++7.60 ps. FF sets the minima because delays are shortest there, and the
 flat timing checks them at SS as well.
 
 .. list-table:: Earliest arrival at ``ctx_slice`` inputs at FF and minimum input delay (ps)
@@ -641,80 +658,76 @@ flat timing checks them at SS as well.
      - ``u_slice1``
      - ``u_slice2``
      - ``u_slice3``
-     - margin
      - minimum
    * - ``eng_rreq`` payload
-     - ``u_rreq_station.data_q``
-     - 24.4
-     - 26.3
-     - 26.4
-     - 18.7
-     - 85
-     - 0
+     - ``u_rreq_station.data_q`` (early)
+     - -11.5
+     - -10.3
+     - -20.9
+     - -12.9
+     - -35 to -15, by port
    * - ``eng_rreq_valid``
      - ``u_rreq_station.valid_q``, valid reset synchroniser
-     - 44.6
-     - 37.3
-     - 41.1
-     - 40.0
-     - 85
+     - 28.7
+     - 15.5
+     - 27.8
+     - 25.0
      - 0
    * - ``eng_wbeat`` payload
-     - ``u_wbeat_station.data_q``
-     - 21.7
-     - 20.0
-     - 26.4
-     - 21.9
-     - 85
-     - 0
+     - ``u_wbeat_station.data_q`` (early)
+     - -13.5
+     - -7.0
+     - -9.0
+     - -8.2
+     - -25 to -15, by port
    * - ``eng_wbeat_valid``
      - ``u_wbeat_station.valid_q``, valid reset synchroniser
-     - 56.0
-     - 53.5
-     - 50.0
-     - 53.4
-     - 85
+     - 34.5
+     - 27.8
+     - 28.0
+     - 30.8
      - 0
    * - ``eng_rbeat_ready``
      - ``u_rbeat_station.ready_q``
-     - 60.0
-     - 35.7
-     - 35.3
-     - 39.5
-     - 85
+     - 19.2
+     - 21.3
+     - 26.0
+     - 28.8
      - 0
    * - ``seq_frame_start``
      - ``u_sequencer.frame_start_q``
-     - 92.7
-     - 59.7
-     - 58.6
-     - 61.8
-     - 45
-     - 10
+     - 69.9
+     - 41.6
+     - 73.4
+     - 45.2
+     - 0
    * - ``seq_row_beats``
      - ``u_sequencer.beats_q``
-     - 78.7
-     - 60.3
-     - 65.9
-     - 63.0
-     - 45
-     - 15
+     - 56.2
+     - 42.9
+     - 47.4
+     - 68.1
+     - 0
    * - ``core_rst_n``
      - ``slice_rst_n_q``
-     - 37.9
-     - 39.9
-     - 30.8
-     - 29.8
-     - 45
+     - 30.3
+     - 8.7
+     - 7.6
+     - 12.1
      - 0
    * - ``scan_in``
      - the top's ``scan_in`` pins
-     - 76.2
-     - 37.5
-     - 56.5
-     - 35.3
-     - 45
+     - 66.0
+     - 26.3
+     - 48.5
+     - 38.0
      - 0
+
+The payload minima by port: ``eng_rreq_start`` -35; ``eng_rreq_edge`` -30;
+``eng_rreq_beats``, ``eng_rreq_filter``, ``eng_rreq_left_luma`` and
+``eng_wbeat_ctx`` -25; ``eng_rreq_strength``, ``eng_wbeat_chroma`` and
+``eng_wbeat_luma`` -20; the other payload ports -15
+(``constraints/ctx_slice_budget.sdc``).
 
 .. list-table:: Earliest arrival at ``border_store`` inputs at FF and minimum input delay (ps)
    :header-rows: 1
@@ -722,38 +735,35 @@ flat timing checks them at SS as well.
    * - inputs
      - launched by
      - ``u_border``
-     - margin
      - minimum
-   * - ``flt_req`` column, data and plane
-     - ``u_flt_req_station.data_q``
-     - 27.0
-     - 85
-     - 0
+   * - ``flt_req_data``
+     - ``u_flt_req_station.data_q`` (early)
+     - -11.8
+     - -25
+   * - ``flt_req_column``, ``flt_req_plane``
+     - ``u_flt_req_station.data_q`` (early)
+     - 5.3, 8.3
+     - -5
    * - ``flt_req_write``
-     - ``u_flt_req_station.data_q``
-     - 130.9
-     - 85
-     - 45
+     - ``u_flt_req_station.data_q`` (early)
+     - 101.7
+     - 55
    * - ``flt_req_valid``
      - ``u_flt_req_station.valid_q``, valid reset synchroniser
-     - 103.8
-     - 85
-     - 15
+     - 77.5
+     - 30
    * - ``flt_rbeat_ready``
      - ``u_flt_rbeat_station.ready_q``
-     - 43.5
-     - 85
+     - 48.9
      - 0
    * - ``core_rst_n``
      - ``border_rst_n_q``
-     - 63.6
-     - 45
-     - 15
+     - 51.1
+     - 5
    * - ``scan_in``
      - the top's ``scan_in`` pins
-     - 57.7
-     - 45
-     - 10
+     - 48.4
+     - 0
 
 A partition's chains start at the top's ``scan_in`` pins, so its
 ``scan_in`` figure is the top's own minimum of 0 at those pins plus the
@@ -761,10 +771,22 @@ top's buffers and wire. ``constraints/mode_shift.sdc`` sets only the
 maximum on scan inputs, so a partition keeps its budget's minimum while
 shifting and the top keeps 0.
 
-The write beat and filter request payloads carry nearly all of the
-partitions' input hold buffers (783 of the 795 in each slice and 603 of
-the 615 in the border store in the release run), and they keep a minimum
-of 0, because their earliest bits arrive only 20 and 27 ps after the mean.
+Minima below 0 cost the partitions hold delay on the payload inputs, and
+three settings keep that cost down (``flow/<partition>/config.mk``):
+
+- each input port's own buffer becomes a hold cell (HB1xp67 to HB4xp67,
+  12 to 34 ps at FF against BUFx2's 13 ps) where the paths behind it miss
+  hold, before the repair pads the rest, as at the top
+  (``PORT_HOLD_SLACK`` 15 ps);
+- the repair after placement takes setup alone
+  (``flow/common/place_repair.tcl``): against ideal clocks every short
+  payload path missed hold, and that repair padded 397 of them in the slice
+  before the tree was built;
+- the repair on the routed layout pads only the ends under its margin,
+  7 ps in the slice and 10 ps in the border store, where sign-off read the
+  request queue's input paths 3 ps under the flow's extraction, with the
+  kit's hold cells (``flow/common/post_route.tcl``); padding every end up
+  to its own aim took 226 to 286 buffers in the slice.
 
 Flat timing
 ~~~~~~~~~~~

@@ -289,3 +289,25 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,326 / 14,967 / 26,239
      - as release 1.0
      - ``2026-12-25-release-1.1.rst``
+   * - 2026-12-25
+     - partitions
+     - station payload minima below 0 (to -35 ps), port buffers sized as hold cells, routed repair of missed ends only; sign-off slack and placement
+     - +36.0, +163.5
+     - 0
+     - +6.5, +7.2 at FF
+     - not read
+     - not run
+     - not counted
+     - 6,147.6 / 3,017.3 cell
+     - ``2026-12-25-station-minima.rst``
+   * - 2026-12-25
+     - top
+     - hold margin 10 ps, port paths 10 ps more; sign-off slack and placement, flat timing PASS in both modes
+     - +59.8
+     - 0
+     - +10.5 at FF
+     - not read
+     - not run
+     - not counted
+     - 4,232.2 cell
+     - ``2026-12-25-top-port-margin.rst``

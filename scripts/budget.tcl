@@ -171,11 +171,17 @@ dict for {key pins} $results {
 # routed top measured at FF (make update-port-arrivals); every instance of a
 # partition and both modes must be there. New layouts of the top moved single
 # nets by up to 33.6 ps, as a register took an earlier clock branch (the
-# border store's core_rst_n), hence layout_margin; a station register, which
-# also captures a top input, may in addition be moved to an earlier branch for
-# the top's own hold, by up to station_margin
+# border store's core_rst_n), hence layout_margin, and such a minimum stays
+# at 0 or above. A port that only the data registers of the request and
+# write-beat stations launch may go below 0: those registers capture the
+# top's inputs and are clocked on a branch of their own, EARLY_CLOCK_OFFSET
+# before the mean, so their data may reach the partition before its own
+# registers' clock. Where such an arrival, less station_margin, falls below
+# the general minimum, it sets the minimum. Between two layouts of the top
+# the data buses moved by up to 8 ps, and the early branch is placed to
+# 2.5 ps at SS, hence station_margin
 set layout_margin 45.0
-set station_margin 40.0
+set station_margin 10.0
 set arrivals_file $root/constraints/port_arrivals.tsv
 set arrival_modes {func shift}
 if {![file isfile $arrivals_file]} {
@@ -195,11 +201,17 @@ foreach line [split [read $channel] \n] {
     exit 1
   }
   set time [expr {1000 * $earliest}]
-  set station [expr {[regexp {_station\.} $launchers] ? 1 : 0}]
+  # a station port: every register that launches it is a data register of
+  # a station that the top clocks early (EARLY_CLOCK_GATES in
+  # flow/trembler_lb/config.mk: the request and write-beat stations)
+  set station 1
+  foreach launcher [split $launchers " "] {
+    if {![regexp {^(g_engine\[\*\]\.u_(wbeat|rreq)_station|u_flt_req_station)\.data_q\[} $launcher]} { set station 0 }
+  }
   if {[dict exists $measured $partition $port]} {
     lassign [dict get $measured $partition $port] first seen known
     set time [expr {min($time, $first)}]
-    set station [expr {$station || $known}]
+    set station [expr {$station && $known}]
   } else {
     set seen {}
   }
@@ -228,8 +240,11 @@ foreach partition $partitions {
       lappend missing "$partition $port: no measured arrival in [join $absent {, }]"
       continue
     }
-    set margin [expr {$layout_margin + ($station ? $station_margin : 0)}]
-    dict set minima $partition $port [expr {max(0, 5 * int(floor(($time - $margin) / 5.0)))}]
+    set minimum [expr {max(0, 5 * int(floor(($time - $layout_margin) / 5.0)))}]
+    if {$station} {
+      set minimum [expr {min($minimum, 5 * int(floor(($time - $station_margin) / 5.0)))}]
+    }
+    dict set minima $partition $port $minimum
   }
 }
 if {[llength $missing]} {
@@ -266,8 +281,8 @@ foreach partition $partitions {
   puts $sdc "# 5 ps (the top netlist is timed before layout repair, so unsized drivers"
   puts $sdc "# count against the band wire)"
   puts $sdc "# input minima: the earliest arrival at FF in constraints/port_arrivals.tsv less"
-  puts $sdc [format "# %.0f ps, and %.0f ps more where a station register launches it, rounded down to" $layout_margin $station_margin]
-  puts $sdc "# 5 ps and never below 0; output minima are 0"
+  puts $sdc [format "# %.0f ps, rounded down to 5 ps and never below 0; where only the top's early-clocked" $layout_margin]
+  puts $sdc [format "# station registers launch it, less %.0f ps if that is lower; output minima are 0" $station_margin]
   puts $sdc ""
   puts $sdc "# station band drivers and loads"
   puts $sdc "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[all_inputs\]"

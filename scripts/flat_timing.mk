@@ -65,8 +65,11 @@ flat-timing: $(flat_timing_reports)
 	@! grep -qv ' PASS in [0-9]* s$$' $(flat_timing_dir)/summary.txt
 
 # the earliest arrivals at the partitions' inputs at FF, which make budget
-# takes its minimum input delays from; PORT_ARRIVALS_RUN names the layouts
+# takes its minimum input delays from; PORT_ARRIVALS_RUN names the layouts.
+# With PORT_ARRIVALS_KEEP=1 the rows of the runs already in the file stay,
+# and make budget takes the earliest of all of them
 PORT_ARRIVALS_RUN ?= $(FLAT_TIMING_RUNS)
+PORT_ARRIVALS_KEEP ?= 0
 port_arrivals_reports = $(foreach mode,$(FLAT_TIMING_MODES),$(flat_timing_dir)/$(mode)_fast.rpt)
 
 .PHONY: update-port-arrivals
@@ -74,7 +77,14 @@ update-port-arrivals: $(port_arrivals_reports)
 	@for report in $^; do \
 	  test -s $${report%.rpt}.arrivals || { echo "no input arrivals from $$report"; exit 1; }; \
 	done
+	@if [ "$(PORT_ARRIVALS_KEEP)" = 1 ] && ! grep -q '^# run: ' constraints/port_arrivals.tsv; then \
+	  echo "constraints/port_arrivals.tsv names no run to keep"; exit 1; \
+	fi
 	{ echo "# earliest data arrival at each partition input (ns) from the mean clock arrival at its"; \
-	  echo "# instance's registers, flat timing at FF of $(PORT_ARRIVALS_RUN); written by make update-port-arrivals"; \
+	  echo "# instance's registers, flat timing at FF; written by make update-port-arrivals, from the runs:"; \
+	  if [ "$(PORT_ARRIVALS_KEEP)" = 1 ]; then grep '^# run: ' constraints/port_arrivals.tsv; fi; \
+	  echo "# run: $(PORT_ARRIVALS_RUN)"; \
 	  echo "# mode corner instance partition port earliest pin launching registers"; \
-	  cat $(port_arrivals_reports:.rpt=.arrivals); } > constraints/port_arrivals.tsv
+	  if [ "$(PORT_ARRIVALS_KEEP)" = 1 ]; then grep -v '^#' constraints/port_arrivals.tsv; fi; \
+	  cat $(port_arrivals_reports:.rpt=.arrivals); } > constraints/port_arrivals.tsv.new
+	mv constraints/port_arrivals.tsv.new constraints/port_arrivals.tsv

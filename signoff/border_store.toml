@@ -34,7 +34,7 @@ load_ff = 10.21
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.015, 0.180]
+input_ns = [0.005, 0.180]
 
 [[timing.port]]
 name = ["flt_rbeat_data"]
@@ -49,24 +49,28 @@ name = ["flt_rbeat_valid"]
 output_ns = [0.000, 0.190]
 
 [[timing.port]]
-name = ["flt_req_column", "flt_req_data", "flt_req_plane"]
-input_ns = [0.000, 0.165]
+name = ["flt_req_column", "flt_req_plane"]
+input_ns = [-0.005, 0.165]
 
 [[timing.port]]
 name = ["flt_req_credit"]
 output_ns = [0.000, 0.235]
 
 [[timing.port]]
+name = ["flt_req_data"]
+input_ns = [-0.025, 0.165]
+
+[[timing.port]]
 name = ["flt_req_valid"]
-input_ns = [0.015, 0.225]
+input_ns = [0.030, 0.225]
 
 [[timing.port]]
 name = ["flt_req_write"]
-input_ns = [0.045, 0.175]
+input_ns = [0.055, 0.175]
 
 [[timing.port]]
 name = ["scan_in"]
-input_ns = [0.010, 0.375]
+input_ns = [0.000, 0.375]
 
 [[timing.port]]
 name = ["scan_out"]

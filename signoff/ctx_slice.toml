@@ -45,24 +45,48 @@ name = ["eng_rbeat_valid"]
 output_ns = [0.000, 0.190]
 
 [[timing.port]]
-name = ["eng_rreq_beats", "eng_rreq_corner_filter", "eng_rreq_edge", "eng_rreq_filter", "eng_rreq_left_cb", "eng_rreq_left_cr", "eng_rreq_left_luma", "eng_rreq_start", "eng_rreq_strength"]
-input_ns = [0.000, 0.165]
+name = ["eng_rreq_beats", "eng_rreq_filter", "eng_rreq_left_luma"]
+input_ns = [-0.025, 0.165]
+
+[[timing.port]]
+name = ["eng_rreq_corner_filter", "eng_rreq_left_cb", "eng_rreq_left_cr"]
+input_ns = [-0.015, 0.165]
 
 [[timing.port]]
 name = ["eng_rreq_credit"]
 output_ns = [0.000, 0.285]
 
 [[timing.port]]
+name = ["eng_rreq_edge"]
+input_ns = [-0.030, 0.165]
+
+[[timing.port]]
+name = ["eng_rreq_start"]
+input_ns = [-0.035, 0.165]
+
+[[timing.port]]
+name = ["eng_rreq_strength"]
+input_ns = [-0.020, 0.165]
+
+[[timing.port]]
 name = ["eng_rreq_valid"]
 input_ns = [0.000, 0.220]
 
 [[timing.port]]
-name = ["eng_wbeat_addr", "eng_wbeat_chroma", "eng_wbeat_ctx", "eng_wbeat_luma"]
-input_ns = [0.000, 0.165]
+name = ["eng_wbeat_addr"]
+input_ns = [-0.015, 0.165]
+
+[[timing.port]]
+name = ["eng_wbeat_chroma", "eng_wbeat_luma"]
+input_ns = [-0.020, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_credit"]
 output_ns = [0.000, 0.240]
+
+[[timing.port]]
+name = ["eng_wbeat_ctx"]
+input_ns = [-0.025, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_valid"]
@@ -78,11 +102,11 @@ output_ns = [0.000, 0.375]
 
 [[timing.port]]
 name = ["seq_frame_start"]
-input_ns = [0.010, 0.220]
+input_ns = [0.000, 0.220]
 
 [[timing.port]]
 name = ["seq_row_beats"]
-input_ns = [0.015, 0.200]
+input_ns = [0.000, 0.200]
 
 [[timing.port]]
 name = ["seq_row_done"]

@@ -39,3 +39,19 @@ export MEMORY_CLOCK_LATENCY = -50
 # hold repair pads only the ends under the margin; by default it also pads
 # ends that already meet it, some 650 buffers more after global routing
 export HOLD_REPAIR_ARGS = $(HOLD_MISSED_ONLY)
+
+# each input port's own buffer becomes a hold cell where the paths behind it
+# miss hold by less than the cell gives: the data of the filter request
+# station have minima below 0 (constraints/border_store_budget.sdc),
+# since the top clocks those registers early; 5 ps past the margin, as the
+# repair after global routing pads again the ends that meet it narrowly
+export PORT_HOLD_SLACK = 15
+export PORT_HOLD_SETUP = 100
+
+# the repair after placement takes setup alone (ideal clocks)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# the routed repair aims 10 ps past hold: sign-off read the request
+# queue's flt_req_data paths 3 ps under the flow's extraction (+3.98 ps
+# against the flow's +7.0 ps)
+export ROUTED_HOLD_MARGIN = 10

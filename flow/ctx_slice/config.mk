@@ -37,3 +37,14 @@ export MEMORY_CLOCK_LATENCY = -50
 
 # hold repair pads only the ends under the margin
 export HOLD_REPAIR_ARGS = $(HOLD_MISSED_ONLY)
+
+# each input port's own buffer becomes a hold cell where the paths behind it
+# miss hold by less than the cell gives: the data of the request and
+# write-beat stations have minima below 0 (constraints/ctx_slice_budget.sdc),
+# since the top clocks those registers early; 5 ps past the margin, as the
+# repair after global routing pads again the ends that meet it narrowly
+export PORT_HOLD_SLACK = 15
+export PORT_HOLD_SETUP = 100
+
+# the repair after placement takes setup alone (ideal clocks)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

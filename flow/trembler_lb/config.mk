@@ -62,11 +62,18 @@ export PORT_HOLD_SETUP = 100
 # chains of slices 0 and 2 reach scan_out across the band
 export SETUP_SLACK_MARGIN = 20
 
-# and 20 ps past hold: the port budgets count from the mean arrival that
-# the constraints found after the tree, and the routed tree's mean lies up
-# to 11 ps earlier at FF, so a port path that the flow had at +12.5 ps
-# missed by 0.2 ps in the release 1.1 run
-export HOLD_SLACK_MARGIN = 20
+# hold: the port budgets count from the mean arrival that the constraints
+# found after the tree, and the routed tree's mean lies up to 11 ps earlier
+# at FF, so a port path that the flow had at +12.5 ps missed by 0.2 ps in
+# the release 1.1 candidate run. The repairs take the engine and filter
+# inputs' minimum delay 10 ps earlier than the constraints (post_cts.tcl),
+# so their paths get 20 ps; every other end keeps the 10 ps margin, since a
+# margin of 20 ps on every end took 2,165 hold buffers, 706 of them on
+# scan links, and 4,339 um2 of cells. The repairs pad only the ends under
+# the margin, up to it.
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_EXTRA = 10
+export HOLD_REPAIR_ARGS = $(HOLD_MISSED_ONLY)
 
 # power: a mesh on M8 and M9 from the bump plan, VDD_SENSOR from two bumps
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
