@@ -765,6 +765,17 @@ The payload minima by port: ``eng_rreq_start`` -35; ``eng_rreq_edge`` -30;
      - 48.4
      - 0
 
+The partitions' timing views carry the minima. A partition padded for a
+minimum below 0 asks less hold of the top at that pin than its budget
+promises, and the top's layouts moved the station payloads by 12 to
+18 ps between runs, so the flat arrival check failed twice more on minima
+taken from earlier layouts. The view of each corner now raises every
+input's hold check to the level's mean register clock arrival at that
+corner plus the input's minimum (``flow/common/abstract.tcl``), and the
+top repairs hold against it with its 10 ps margin, so each partition input
+arrives at least its minimum after the partition's mean clock; the top's
+sign-off reads the same views.
+
 A partition's chains start at the top's ``scan_in`` pins, so its
 ``scan_in`` figure is the top's own minimum of 0 at those pins plus the
 top's buffers and wire. ``constraints/mode_shift.sdc`` sets only the

@@ -155,3 +155,43 @@ hold at +3.98 ps where the flow's extraction had +7.0 ps, on
 The slice is 2.4 um2 under its goal of 6,150 um2: the deeper request
 minima cost it 29 um2. Flat timing on these layouts passed in both modes,
 with every partition input at least 8.9 ps after its minimum.
+
+Third round: the minima in the views
+------------------------------------
+
+A third top layout, against the slices of the second round (whose port
+buffers now also stay in place, ``flow/common/port_loads.tcl``), failed
+the arrival check again: ``u_border/flt_req_column`` at -6.4 ps against
+-5 ps, and the earliest arrivals moved once more (``eng_wbeat_ctx`` to
+-19.7 ps, ``eng_wbeat_luma`` to -17.8 ps). Chasing each layout's arrivals
+with deeper minima does not converge, and the slice has no area for it.
+The cause is that a partition padded for a minimum below 0 asks less hold
+of the top than its budget promises, so nothing in the top's repair keeps
+the payloads at or after the minimum. The partitions' views now raise each
+input's hold check to the level's mean register clock arrival plus the
+input's minimum (``flow/common/abstract.tcl``): at FF 157.5 ps in the
+slice and 156.0 ps in the border store, 507 and 661 inputs, every hold
+value of which was under that floor. The top repairs hold against it.
+
+.. list-table:: Third round, ``signoff run --only slack,placement,electrical``
+   :header-rows: 1
+
+   * - level
+     - cell area (um2)
+     - setup, hold (ps)
+   * - ``ctx_slice``
+     - 6,139.2
+     - +32.2, +7.0
+   * - ``border_store``
+     - 3,018.5
+     - +176.1, +7.6
+   * - ``trembler_lb``
+     - 4,257.8
+     - +49.3, +8.5
+
+``make flat-timing`` on these layouts passed in both modes: SS setup
++22.60 ps (``func``) and +70.69 ps (``shift``), FF hold +8.46 ps, and
+every partition input at least 11.9 ps after its minimum
+(``u_border/flt_req_column``). The slice's electrical check, which a clean
+run of the second round failed on ``eng_rreq_edge[1]`` (no buffer between
+the port and its logic), passed.

@@ -44,6 +44,10 @@ by ``scripts/hold_sources.py``.
      - not counted
      - 4,232.2
      - +59.8, +10.5
+   * - the same, against partition views that carry the minima
+     - 1,206 inserted (895, 305 and 6 in the three repairs)
+     - 4,257.8
+     - +49.3, +8.5
 
 The third trial meant to take the engine inputs earlier too, but its port
 pattern (``eng_*``) matched none of the ``eng0_`` to ``eng3_`` ports; its
@@ -73,3 +77,9 @@ passed in both modes: SS setup +34.94 (``func``) and +35.35 ps (``shift``),
 FF hold +10.35 ps, and every partition input at least 8.9 ps after its
 minimum (``u_slice2/eng_rreq_left_cb``). Clocks, electrical, power and the
 other checks were left to the whole run.
+
+Against the partition views that carry their budgets' minima
+(``runs/2026-12-25-station-minima.rst``, third round), sign-off's slack,
+placement and electrical passed at 4,257.8 um2, +49.3 ps setup and +8.5 ps
+hold, and the flat timing passed with every partition input at least
+11.9 ps after its minimum.

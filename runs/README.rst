@@ -292,22 +292,22 @@ Cells are placed standard cells with tap cells, area is the level's outline.
    * - 2026-12-25
      - partitions
      - station payload minima below 0 (to -35 ps), port buffers sized as hold cells, routed repair of missed ends only; sign-off slack and placement
-     - +36.0, +163.5
+     - +32.2, +176.1
      - 0
-     - +6.5, +7.2 at FF
+     - +7.0, +7.6 at FF
      - not read
      - not run
      - not counted
-     - 6,147.6 / 3,017.3 cell
+     - 6,139.2 / 3,018.5 cell
      - ``2026-12-25-station-minima.rst``
    * - 2026-12-25
      - top
-     - hold margin 10 ps, port paths 10 ps more; sign-off slack and placement, flat timing PASS in both modes
-     - +59.8
+     - hold margin 10 ps, port paths 10 ps more, partition views with the budget minima; sign-off slack, placement and electrical, flat timing PASS in both modes
+     - +49.3
      - 0
-     - +10.5 at FF
+     - +8.5 at FF
      - not read
      - not run
      - not counted
-     - 4,232.2 cell
+     - 4,257.8 cell
      - ``2026-12-25-top-port-margin.rst``

@@ -2,9 +2,13 @@
 # logic. The repair after placement can rebuild a cone so that a port drives
 # logic directly (eng_rreq_edge[1] and [3] of the slice drove an FAx1 and a
 # MAJIxp5 beside their inverter), so such a port gets a buffer of its own at
-# its pin. Its net is then left untouched, so that later repairs keep it.
+# its pin. Every input port's net is then left untouched, so that later
+# repairs keep its buffer: in the slice laid out with the station minima,
+# the repair on global routes removed the buffer behind eng_rreq_edge[1],
+# which the placement's repair had left, and sign-off failed the port.
 set block [ord::get_db_block]
 set added 0
+set kept 0
 set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
 
 foreach bterm [$block getBTerms] {
@@ -20,6 +24,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if { !$logic } {
+    if { [llength [$net getITerms]] } {
+      set_dont_touch [$net getName]
+      incr kept
+    }
     continue
   }
   set box [$bterm getBBox]
@@ -34,4 +42,4 @@ foreach bterm [$block getBTerms] {
 if { $added } {
   detailed_placement
 }
-utl::info FLW 968 "port loads: $added input ports drove logic and got a buffer"
+utl::info FLW 968 "port loads: $added input ports drove logic and got a buffer, $kept others keep theirs"
