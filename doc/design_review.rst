@@ -477,8 +477,10 @@ Findings of the power and area recovery
 
 These came from the power report and the hold buffers of the release 1.0
 run, after RTL freeze. P1 changed the RTL, the rest the flow and the
-budgets. Each is closed by the release 1.1 run
-(``runs/2026-12-25-release-1.1.rst``).
+budgets. P1 to P6 were closed by the release 1.1 candidate run
+(``runs/2026-12-25-release-1.1.rst``), which found P7 and P8; the second
+candidate run (``runs/2026-12-25-release-1.1-second.rst``) closed those at
+the partitions and in the flat timing, and found P9.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +554,40 @@ budgets. Each is closed by the release 1.1 run
        and the gain is small.
      - ``runs/2026-12-25-partition-minima.rst``; flat timing checks every
        arrival against its minimum
+   * - P7
+     - serious
+     - With P4, the early stations also launch the partitions' request,
+       write-beat and filter request payloads, which in the release 1.1
+       candidate reached the partition pins up to 13.5 ps before the
+       partition's mean clock, against a minimum of 0: the flat arrival
+       check failed on 31 inputs. Minima below 0 then made the partitions'
+       views ask less hold of the top, and each new top layout moved the
+       payloads by 12 to 18 ps more.
+     - Minima below 0 for those payloads (the earliest of two layouts less
+       10 ps, -35 to -5 ps); the partitions size their port buffers as hold
+       cells; the partition views raise each input's hold check to the
+       mean clock plus its minimum, so the top repairs to the budget.
+     - ``runs/2026-12-25-station-minima.rst``; flat timing
+   * - P8
+     - serious
+     - The top's port budgets count from the mean arrival found after the
+       tree, which the routed tree moves up to 11 ps earlier at FF: the
+       candidate missed hold by 0.16 ps on ``eng0_wbeat_valid``. A 20 ps
+       margin on every end cured it at 2,407 hold buffers and
+       4,349.7 um2, 0.3 um2 under the goal.
+     - The top repairs hold to 10 ps, and its engine and filter input
+       paths to 10 ps more (``PORT_HOLD_EXTRA``).
+     - ``runs/2026-12-25-top-port-margin.rst``; sign-off ``slack`` and
+       ``goals``
+   * - P9
+     - serious, open
+     - The early clock of a station's gate takes the nearest tap where
+       none lies within 2.5 ps of its target. In the second release 1.1
+       candidate the filter request station's gate took one 20 ps early,
+       and its 650 registers came 50.2 ps before the mean at SS, over the
+       44.4 ps that sign-off allows port registers. Its own branch, the
+       next tap, is 28 ps late, and the hold padding that then takes puts
+       the top over its area goal.
+     - Open: a tap between the two (a buffer of the gate's own that adds
+       delay, or a branch built for it), limited to 38 ps before the mean.
+     - ``runs/2026-12-25-release-1.1-second.rst``; sign-off ``clocks``

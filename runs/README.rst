@@ -311,3 +311,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - not counted
      - 4,257.8 cell
      - ``2026-12-25-top-port-margin.rst``
+   * - 2026-12-25
+     - all
+     - release 1.1 second candidate ``f74eb50``, clean make signoff: partitions PASS (and --release PASS), top FAIL on clocks (port skew 50.2 ps against 44.4)
+     - +32.2, +176.1, +49.3
+     - 0
+     - +7.0, +7.6, +8.5 at FF
+     - none
+     - see record
+     - 31,318 / 15,275 / not read
+     - as release 1.0
+     - ``2026-12-25-release-1.1-second.rst``
