@@ -98,3 +98,15 @@ over the goal of 4,350 um2. Sign-off was not run on it, and the change was
 not kept. What the station needs is a tap between the two, for example a
 buffer of its own that adds delay, or a branch built for it; that is open
 (``signoff/pending``, ``release_1_1_top_port_skew``).
+
+A second trial added the kit's hold cells (HB1xp67 to HB4xp67) as
+candidates, placed beside the gate and fed from the tap, for a delay
+between two taps, under the same 38 ps limit. In the first round the
+filter request station's gate took an HB1xp67 from an earlier tap at
+382.6 ps against its target of 390.3 ps, but the long wires from the taps
+to the cells loaded the tree: the second round's targets rose to 437 to
+442 ps, the stations' registers ended at or after the mean (432.8 ps), and
+the top's input hold would have been back where release 1.0 had it. The
+run was stopped after the tree, and the change was not kept. A buffer at
+the tap with the delay cell beside the gate, so that the tree sees one
+input pin, is the next thing to try.
