@@ -25,12 +25,21 @@ The top failed one item of ``clocks``::
     FAIL  clocks       15 of 16 items passed, 2761 s
             fail port_skew/func/SS/core_clk: 0.050172 ns (at most 0.044445), u_flt_req_station.data_q[141]$_DFF_P_/CLK at 0.3469, mean 0.3971; 395 of 5094 port registers over
 
-Every other check of the top that had ended by the time of writing passed:
-lock, size, structure, placement, design, crossings, parasitics,
-electrical, slack, corners, equiv, rtl, grid, bench, coverage, gatesim,
-macros, routing, power, mutants, ir, exceptions, constrained, sdc and lvs.
-The scan shift test (8, 8 and 49 chains, protocol PASS), the bump feed
-points and the hand-off views (14 of 14) passed.
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF FAIL trembler_lb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    flat: trembler_lb func slow setup 22.60 hold 24.52 failures 0 PASS in 13 s
+    flat: trembler_lb func fast setup 210.84 hold 8.46 failures 0 PASS in 13 s
+    flat: trembler_lb shift slow setup 70.69 hold 24.52 failures 0 PASS in 17 s
+    flat: trembler_lb shift fast setup 397.76 hold 8.46 failures 0 PASS in 18 s
+    make signoff: failed: signoff-trembler_lb SIGNOFF_JOBS=14
+
+The run took 135 minutes (``real 134m41s``), the last hour beside the
+partitions' ``--release`` runs. Every other check of the top passed,
+``goals`` (power, area, setup and hold) and ``drc`` among them, and the
+flat timing passed in both modes at SS and FF, with no partition input
+before its minimum. The scan shift test (8, 8 and 49 chains, protocol
+PASS), the floorplan check, the bump feed points and the hand-off views
+(14 of 14) passed. ``runs/signoff.csv`` holds this run's figures.
 
 The early clock of the filter request station's data gate
 (``flow/common/early_clock.tcl``) found no tap within 2.5 ps of its target
@@ -53,30 +62,42 @@ on the same layout.
 Figures
 -------
 
-.. list-table:: Partitions, this run (first candidate in brackets)
+.. list-table:: This run (first candidate in brackets)
    :header-rows: 1
 
    * - figure
      - ``ctx_slice``
      - ``border_store``
-   * - ``power_mw`` (goals 48, 68)
+     - ``trembler_lb``
+   * - ``power_mw`` (goals 48, 68, 270)
      - 38.5 (38.4)
      - 62.9 (63.0)
-   * - cell area (um2; goals 6,150, 3,050)
+     - 226.0 (225.7)
+   * - cell area (um2; goals 6,150, 3,050, 4,350)
      - 6,139.2 (6,119.9)
      - 3,018.5 (2,988.7)
+     - 4,257.8 (4,222.4)
    * - placed cells
      - 31,318 (31,326)
      - 15,275 (14,967)
+     - 26,904 (26,239)
    * - hold buffers (input port, flip-flop, other)
      - 337 (314, 18, 5); was 255
      - 783 (657, 123, 3); was 533
-   * - setup at SS, hold at FF (ps; goals 20, 5)
+     - 1,219 (1,156, 27, 36); was 340
+   * - setup at SS, hold at FF (ps; goals 20, 5 at each level)
      - +32.2, +7.0 (+30.1, +5.3)
      - +176.1, +7.6 (+245.8, +6.9)
+     - +49.3, +8.5 (+61.4, -0.16)
    * - IR drop
      - 0.29% (0.39%)
      - 0.35% (0.64%)
+     - 0.83% (0.83%)
+
+The top's hold buffers rose from 340 to 1,219 with the 20 ps aim on its
+port paths (P8), still a seventh of release 1.0's 8,464. Placed cells over
+all levels: 167,451 (166,510 in the first candidate, 178,764 in release
+1.0).
 
 Mutants: slice 30 of 30 and 19 of 20 (survivor 102), border store 28 of 30
 and 19 of 20 (survivors 8, 11 and 90), as in the first candidate. The

@@ -319,6 +319,6 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - +7.0, +7.6, +8.5 at FF
      - none
      - see record
-     - 31,318 / 15,275 / not read
+     - 31,318 / 15,275 / 26,904
      - as release 1.0
      - ``2026-12-25-release-1.1-second.rst``
