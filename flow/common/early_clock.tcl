@@ -12,9 +12,22 @@
 # them. Among the taps and buffers that come within 2.5 ps of the target,
 # the one that clocks the registers earliest at the fast corner is taken,
 # since hold is missed there.
+#
+# Neighbouring taps can lie 30 ps apart, more than the buffers' sizes span:
+# in release 1.1's second candidate the filter request station found
+# nothing between a tap 20 ps early and its own branch, and its registers
+# came 50.2 ps before the mean in the routed layout. Where no tap and buffer
+# come within the tolerance, a delay cell from EARLY_CLOCK_DELAYS goes in
+# series, beside the gate, behind the buffer at the earliest tap that came
+# too early; the tree still sees the one input pin of the buffer, and the
+# delay cell drives only the gate.
 set block [ord::get_db_block]
 set offset $::env(EARLY_CLOCK_OFFSET)
 set masters $::env(EARLY_CLOCK_BUFFERS)
+set delays {}
+if { [info exists ::env(EARLY_CLOCK_DELAYS)] } {
+  set delays $::env(EARLY_CLOCK_DELAYS)
+}
 set tolerance 2.5
 set max_slew 60
 set_propagated_clock [all_clocks]
@@ -79,6 +92,40 @@ proc tap { buffer net driver master } {
   estimate_parasitics -placement
 }
 
+# a delay cell between a gate's buffer and its clock pin, placed at the
+# gate; an empty master takes it out again
+proc delay_cell { gate master } {
+  lassign $gate name buffer size spread sample taps count
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set cell [$block findInst early_clkdly_$count]
+  if { $master eq "" } {
+    if { $cell ne "NULL" } {
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+    }
+    return
+  }
+  if { $cell eq "NULL" } {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] early_clkdly_$count]
+    set net [odb::dbNet_create $block early_clkdlynet_$count]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$clock_pin getNet]
+    [$cell findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+  }
+  replace_cell [get_cells early_clkdly_$count] [get_lib_cells */$master]
+  estimate_parasitics -placement
+}
+
 # every flop of the tree
 set registers {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
@@ -126,7 +173,7 @@ foreach pattern $::env(EARLY_CLOCK_GATES) {
     $clock_pin disconnect
     $clock_pin connect $branch
 
-    lappend gates [list $name $buffer [llength $flops] $spread $sample $taps]
+    lappend gates [list $name $buffer [llength $flops] $spread $sample $taps $count]
     incr moved [llength $flops]
     set moved_sum [expr { $moved_sum + [llength $flops] * ($group + $offset - $spread) }]
   }
@@ -147,8 +194,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { $round > 1 && abs([mean_arrival $sample slow] - $target) <= $tolerance } {
       continue
     }
+    delay_cell $gate ""
     set best {}
     set nearest {}
+    # the latest choice that still comes too early, for a delay behind it
+    set too_early {}
     set early_taps 0
     foreach candidate $taps {
       lassign $candidate net driver
@@ -163,7 +213,10 @@ for { set round 1 } { $round <= 2 } { incr round } {
           continue
         }
         set fast [mean_arrival $sample fast]
-        set choice [list $net $driver $master $slow $fast]
+        set choice [list $net $driver $master $slow $fast {}]
+        if { $slow < $target - $tolerance && ($too_early eq {} || $slow > [lindex $too_early 3]) } {
+          set too_early $choice
+        }
         if { $nearest eq {} || abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
           set nearest $choice
         }
@@ -176,13 +229,34 @@ for { set round 1 } { $round <= 2 } { incr round } {
         break
       }
     }
+    if { $best eq {} && $too_early ne {} && [llength $delays] > 0 } {
+      lassign $too_early net driver master
+      tap $buffer $net $driver $master
+      foreach delay $delays {
+        delay_cell $gate $delay
+        set slow [mean_arrival $sample slow]
+        if { [get_property [get_pins $name/CLK] slew_max] > $max_slew } {
+          continue
+        }
+        set fast [mean_arrival $sample fast]
+        set choice [list $net $driver $master $slow $fast $delay]
+        if { abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
+          set nearest $choice
+        }
+        if { abs($slow - $target) <= $tolerance && ($best eq {} || $fast < [lindex $best 4]) } {
+          set best $choice
+        }
+      }
+      delay_cell $gate ""
+    }
     if { $best eq {} } {
       set best $nearest
     }
-    lassign $best net driver master slow fast
+    lassign $best net driver master slow fast delay
     tap $buffer $net $driver $master
-    utl::info FLW 981 [format "early clock: %s, %d registers, from %s by %s, %.1f ps (fast %.1f), target %.1f" \
-      $name $size [$net getName] $master $slow $fast $target]
+    delay_cell $gate $delay
+    utl::info FLW 981 [format "early clock: %s, %d registers, from %s by %s%s, %.1f ps (fast %.1f), target %.1f" \
+      $name $size [$net getName] $master [expr { $delay eq "" ? "" : " and $delay" }] $slow $fast $target]
   }
   set target_mean [mean_arrival $registers slow]
 }

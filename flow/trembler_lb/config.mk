@@ -54,6 +54,9 @@ export EARLY_CLOCK_GATES = g_engine*.u_wbeat_station.u_data_gate.u_icg g_engine*
   u_flt_req_station.u_data_gate.u_icg
 export EARLY_CLOCK_OFFSET = 30
 export EARLY_CLOCK_BUFFERS = $(foreach vt,L R,$(foreach size,2 4 8 12f,BUFx$(size)_ASAP7_75t_$(vt)))
+# delay cells for a gate whose nearest taps lie either side of its target,
+# in series behind the buffer and beside the gate
+export EARLY_CLOCK_DELAYS = $(foreach vt,L R,BUFx2_ASAP7_75t_$(vt) $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 export PORT_HOLD_SLACK = 24
 export PORT_HOLD_SETUP = 100
 
