@@ -580,7 +580,7 @@ the partitions and in the flat timing, and found P9.
      - ``runs/2026-12-25-top-port-margin.rst``; sign-off ``slack`` and
        ``goals``
    * - P9
-     - serious, open
+     - serious
      - The early clock of a station's gate takes the nearest tap where
        none lies within 2.5 ps of its target. In the second release 1.1
        candidate the filter request station's gate took one 20 ps early,
@@ -588,6 +588,10 @@ the partitions and in the flat timing, and found P9.
        44.4 ps that sign-off allows port registers. Its own branch, the
        next tap, is 28 ps late, and the hold padding that then takes puts
        the top over its area goal.
-     - Open: a tap between the two (a buffer of the gate's own that adds
-       delay, or a branch built for it), limited to 38 ps before the mean.
-     - ``runs/2026-12-25-release-1.1-second.rst``; sign-off ``clocks``
+     - Where no tap comes within 2.5 ps, a delay cell (BUFx2 or a hold
+       cell) goes in series behind the buffer at the latest tap that came
+       too early, beside the gate, so the tree still sees one pin
+       (``flow/common/early_clock.tcl``). The filter station then lands
+       3 ps after its target; its registers came 31.6 ps before the mean.
+     - ``runs/2026-12-25-release-1.1-second.rst`` (the failure),
+       ``runs/2026-12-25-early-clock-delay.rst``; sign-off ``clocks``

@@ -322,3 +322,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,318 / 15,275 / 26,904
      - as release 1.0
      - ``2026-12-25-release-1.1-second.rst``
+   * - 2026-12-25
+     - top
+     - delay cell behind an early tap (``28c0d29``); sign-off slack, placement, electrical and clocks PASS (port skew 31.6 ps against 44.4), flat timing PASS in both modes
+     - +61.2
+     - 0
+     - +9.9 at FF
+     - not read
+     - not run
+     - not counted
+     - 4,230.9 cell
+     - ``2026-12-25-early-clock-delay.rst``
