@@ -333,3 +333,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - not counted
      - 4,230.9 cell
      - ``2026-12-25-early-clock-delay.rst``
+   * - 2026-12-25
+     - all
+     - release 1.1 third candidate ``28c0d29``, clean make signoff: every step passed (SIGNOFF PASS at all three levels, flat timing, scan, floorplan, bumps, hand-off); signoff run --release PASS at the partitions
+     - +32.2, +176.1, +61.2
+     - 0
+     - +7.0, +7.6, +9.9 at FF
+     - none
+     - see record
+     - 31,318 / 15,275 / 26,394
+     - as release 1.0
+     - ``2026-12-25-release-1.1-third.rst``

@@ -44,16 +44,16 @@ trembler_lb,bench_engine_single_beat_cycles,64
 trembler_lb,bench_engine_stream_cycles,64
 trembler_lb,bench_filter_latency_cycles,6
 trembler_lb,bench_superblock_cycles,32
-trembler_lb,cell_area_um2,4257.78
+trembler_lb,cell_area_um2,4230.93
 trembler_lb,core_area_um2,119503
 trembler_lb,die_area_um2,119503
 trembler_lb,excepted_endpoints,464
 trembler_lb,exceptions,18
-trembler_lb,hold_slack_ns,0.008479
+trembler_lb,hold_slack_ns,0.009882
 trembler_lb,max_delays_ns,3.7778
 trembler_lb,period_ns,0.8889
-trembler_lb,power_mw,226.011
-trembler_lb,setup_slack_ns,0.049284
+trembler_lb,power_mw,225.977
+trembler_lb,setup_slack_ns,0.061167
 trembler_lb,synth_cells,19206
 trembler_lb,timed_endpoints,41710
-trembler_lb,wire_length_um,258375
+trembler_lb,wire_length_um,257905
