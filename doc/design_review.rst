@@ -480,7 +480,9 @@ run, after RTL freeze. P1 changed the RTL, the rest the flow and the
 budgets. P1 to P6 were closed by the release 1.1 candidate run
 (``runs/2026-12-25-release-1.1.rst``), which found P7 and P8; the second
 candidate run (``runs/2026-12-25-release-1.1-second.rst``) closed those at
-the partitions and in the flat timing, and found P9.
+the partitions and in the flat timing, and found P9. The release run of
+release 1.1 (``runs/2026-12-25-release-1.1-third.rst``, commit ``28c0d29``)
+closed all nine at every level.
 
 .. list-table::
    :header-rows: 1
@@ -594,4 +596,5 @@ the partitions and in the flat timing, and found P9.
        (``flow/common/early_clock.tcl``). The filter station then lands
        3 ps after its target; its registers came 31.6 ps before the mean.
      - ``runs/2026-12-25-release-1.1-second.rst`` (the failure),
-       ``runs/2026-12-25-early-clock-delay.rst``; sign-off ``clocks``
+       ``runs/2026-12-25-early-clock-delay.rst``; sign-off ``clocks`` in
+       ``runs/2026-12-25-release-1.1-third.rst``

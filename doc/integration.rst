@@ -11,10 +11,12 @@ gives what the chip team needs to place, supply, clock and time the block.
 The outline, placement, pins and supply below are those of the current
 floorplan (``doc/floorplan.rst``). Every figure that a layout or sign-off run
 gives (slacks, clock arrival, IR drop, cell and chain counts) is that of the
-release run (``runs/2026-12-24-release-1.0.rst``), one ``make signoff`` from
-a clean clone of commit ``b550ca1`` followed by ``signoff run --release`` on
-each level. Its results and what stays open are given at the end of this
-page.
+release 1.1 run (``runs/2026-12-25-release-1.1-third.rst``), one ``make
+signoff`` from a clean clone of commit ``28c0d29`` followed by ``signoff run
+--release`` on each level; "the release run" below means that run, and
+figures of release 1.0 (``runs/2026-12-24-release-1.0.rst``, commit
+``b550ca1``) are named as such. Its results and what stays open are given
+at the end of this page.
 
 Hand-off views
 --------------
@@ -22,8 +24,8 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/handoff/<level>`` from
 the routed layouts and reads each one back (``make handoff-check``). None of
 them is committed. ``make signoff`` runs both among its checks. In the
-release run (``runs/2026-12-24-release-1.0.rst``) they wrote the views of the
-current floorplan, and all 14 read-back checks passed.
+release run they wrote the views of the current floorplan, and all 14
+read-back checks passed.
 ``runs/2026-12-24-handoff.rst`` describes how the views are written, from an
 earlier run on the layouts of the first floorplan.
 
@@ -213,8 +215,7 @@ in both directions.
 
 The counts are those of the bump feed points in
 ``signoff/trembler_lb.sources.toml``, which ``make check-bump-sources`` holds
-to the layout. In the release run (``runs/2026-12-24-release-1.0.rst``) that
-check passed, and sign-off's ``ir`` fed VDD at 378 points, VSS at 420 and
+to the layout. In the release run that check passed, and sign-off's ``ir`` fed VDD at 378 points, VSS at 420 and
 ``VDD_SENSOR`` at 18.
 
 ``VDD_SENSOR`` is the sensor's own net at core voltage. Its two sites feed it
@@ -240,22 +241,24 @@ each bump as points on the M9 straps under its pad.
      - ``VDD_SENSOR``
    * - ``ctx_slice``
      - 1%
-     - 0.44%
-     - 0.46%
+     - 0.28%
+     - 0.29%
      -
    * - ``border_store``
      - 1%
-     - 0.58%
-     - 0.67%
+     - 0.35%
+     - 0.28%
      -
    * - ``trembler_lb``
      - 2%, ``VDD_SENSOR`` 2%
-     - 1.20%
-     - 0.96%
+     - 0.83%
+     - 0.55%
      - 0.02%
 
-The top's worst points lie at the border store (VDD, 8.42 mV) and at slice 2
-(VSS, 6.73 mV).
+The top's worst points lie at the border store (VDD, 5.8 mV) and in the
+station band under it (VSS, 3.83 mV). Release 1.0 had 1.20% and 0.96% at
+the top, before the memory clock gates took its power from 388.8 to
+226.0 mW.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -280,22 +283,23 @@ rests on the access rather than the clock would save less.
      - each memory's view, 1.0 to 1.1
    * - ``ctx_slice``
      - 72.1
-     - 38.4
+     - 38.5
      - 61.7 to 27.9
      - 6.20 to 6.23, then 1.94 to 2.11
    * - ``border_store``
      - 90.6
-     - 63.0
+     - 62.9
      - 82.6 to 55.1
      - 3.16 to 3.17, then 1.44 to 1.45
    * - ``trembler_lb``
      - 388.8
-     - 225.7
-     - 379.5 to 216.9 (the five partitions and the sensor)
+     - 226.0
+     - 379.5 to 217.2 (the five partitions and the sensor)
      -
 
 The release 1.0 figures are from ``runs/2026-12-24-release-1.0.rst`` and
-those of release 1.1 from ``runs/2026-12-25-release-1.1.rst``. The sixteen
+those of release 1.1 from its release run; each memory's view is read from
+that run's ``power/instances.tsv``. The sixteen
 memory clock gates of a partition take 0.02 mW together.
 
 Clocks, modes and resets
@@ -326,7 +330,7 @@ with both clocks at 10 ns as the scan shift clocks.
 The tree balances the band's port registers and the partitions' port
 registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
 
-.. list-table:: Clock arrival in the release run
+.. list-table:: Clock arrival in the release 1.1 run
    :header-rows: 1
 
    * - figure
@@ -334,63 +338,48 @@ registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
      - FF
      - source
    * - ``core_clk``, mean at the top's port registers
-     - 373.5 ps
-     - 217.3 ps
-     - ``make flat-timing``
+     - 395.4 ps
+     - 233.0 ps
+     - ``make flat-timing``; sign-off ``clocks``
    * - ``core_clk``, mean and latest over every register
-     - 373.1 ps, 385.9 ps
-     - 224.2 ps, 235.5 ps
-     - same
+     - 397.5 ps, 417.0 ps
+     - 242.9 ps, 258.5 ps
+     - ``make flat-timing``
+   * - furthest port register of the top from its mean (bar 44.4 ps)
+     - 31.6 ps, before the mean
+     - 23.9 ps, before the mean
+     - sign-off ``clocks``
    * - each partition copy's port registers, from the top's mean
-     - -2.7 to +2.1 ps
-     - +4.1 to +9.9 ps
-     - same
-   * - a partition's own tree, mean at its port registers from its
-       ``core_clk`` pin
-     - slice 248.2 ps, border store 243.6 ps
-     - 150.7 ps, 145.0 ps
+     - -4.7 to +9.0 ps
+     - +8.3 to +17.3 ps
+     - ``make flat-timing``
+   * - a partition's own tree, mean at its registers from its ``core_clk``
+       pin
+     - slice 271.1 ps, border store 271.8 ps
+     - 164.5 ps, 164.7 ps
      - the partitions' sign-off
-   * - ``sens_clk``, mean at its registers
-     - 107.8 ps
-     - 66.7 ps
-     - the top's sign-off
+   * - ``sens_clk``, mean at its port registers
+     - 110.3 ps
+     - 68.7 ps
+     - the top's sign-off ``clocks``
 
 The 2,598 registers that capture the engine and filter inputs straight
 from their pins (the ``data_q`` registers of the four ``u_wbeat_station``
 and four ``u_rreq_station`` copies and of ``u_flt_req_station``) sit behind
-nine clock gates of their own. In the run of
-``runs/2026-12-25-top-port-hold.rst``, which is not part of release 1.0,
-each of these gates is clocked by a buffer of its own from a net three or four
-levels higher in the tree, so that its registers arrive before the mean
-and the hold of the zero minimum input delay is met with one hold cell a
-port in place of two or three buffers. The mean moves with them, and the
-figures of that run below replace those of the table above for the top.
+nine clock gates of their own. Each of these gates is clocked by a buffer
+of its own from a net three or four levels higher in the tree, so that its
+earliest register comes about 30 ps before the mean at SS and the hold of
+the zero minimum input delay is met with one hold cell a port in place of
+two or three buffers (``runs/2026-12-25-top-port-hold.rst``). Where no
+tap comes within 2.5 ps of that aim, a delay cell beside the gate follows
+the buffer (``runs/2026-12-25-early-clock-delay.rst``); in the release
+run the filter request station and engine 0's write station have one.
+Their registers are the top's earliest: 31.6 ps before the mean at SS.
+The mean moves with them, 22 ps later at SS than in release 1.0.
 
-.. list-table:: Clock arrival with the input registers clocked early
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - FF
-   * - ``core_clk``, mean over the top's registers (sign-off)
-     - 362.1 ps
-     - 209.5 ps
-   * - input registers behind the nine gates, from that mean (the flow's
-       extraction)
-     - -37.7 to -21.1 ps
-     - -23.5 to -13.9 ps
-   * - furthest port register from the mean (sign-off ``clocks``, bar
-       44.4 ps)
-     - 38.1 ps
-     - 23.8 ps
-   * - each partition copy's port registers, from the mean of the top's
-       port registers (flat timing)
-     - +11.1 to +14.4 ps
-     - +12.4 to +17.3 ps
-
-The input registers keep over 150 ps of setup slack at SS. The output
-budgets are unchanged and count from the new mean, 11 ps earlier at SS than
-in release 1.0.
+In the release run the engine stations' input registers keep 244.8 ps of
+setup slack at SS and the filter request station's 146.2 ps (sign-off
+``slack``). The output budgets are unchanged and count from the new mean.
 
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. While ``core_rst_n`` is asserted every
@@ -458,21 +447,20 @@ time and wire must cover any lead of its clock over the block's mean arrival,
 plus the block's hold time. It must also capture the block's outputs with no
 hold time of its own past that edge, because the block's fastest output can
 change at the edge itself. The block's own timing met both at FF with 8 ps
-of hold uncertainty in the release run (``runs/2026-12-24-release-1.0.rst``).
-Meeting them costs the top hold buffers. Of its 8,464 hold buffers in the
-release run, 6,138 delay data from the engine and filter inputs (write beats,
-filter requests and left samples) to the port registers, and 2,263 lie on
-flip-flop to flip-flop paths, nearly all of them links of the top's own scan
-chains, which keep the order of placement. Both counts come from tracing each
+of hold uncertainty in the release run (+9.9 ps at the top).
+Meeting them costs the top hold buffers. Release 1.0 had 8,464: 6,138
+delaying data from the engine and filter inputs (write beats, filter
+requests and left samples) to the port registers, and 2,263 on flip-flop to
+flip-flop paths, nearly all of them links of the top's own scan chains in
+the order of placement. Release 1.1 orders those chains by the tree
+(``runs/2026-12-24-top-scan-order.rst``), clocks the input registers early
+and sizes each input buffer to a hold cell (Clocks, modes and resets), and
+its release run kept 673 hold buffers at the top: 616 behind the inputs
+(346 at the filter request station, 268 at the write stations), 24 behind
+flip-flops and 33 behind other cells. The counts come from tracing each
 hold buffer of the final netlist back through buffers to its source
-(``scripts/hold_sources.py``). A minimum input delay above 0 would shorten
-the first group's delays, which was not tried. Chains in tree order removed
-most of the second group in a trial of the top
-(``runs/2026-12-24-top-scan-order.rst``), which is not part of release 1.0.
-With those chains, the input registers clocked early and each input buffer
-sized to a hold cell, a later run of the top
-(``runs/2026-12-25-top-port-hold.rst``) kept 981 hold buffers, 860 of them
-on the inputs (see Clocks, modes and resets).
+(``scripts/hold_sources.py``). The engine and filter ports keep the
+minimum input delay of 0 that their budgets give.
 
 The interface places these obligations on the neighbours:
 
@@ -522,8 +510,8 @@ run straight from the top's ports.
      - 26
      - ``sens_clk``
 
-The chain lengths are those of the chain files of the release run
-(``runs/2026-12-24-release-1.0.rst``), 58,069 scan flip-flops in all. In
+The chain lengths are those of the chain files of the release run, 58,069
+scan flip-flops in all, as in release 1.0. In
 that run the scan shift test passed the 8 chains of each partition and all
 49 at the top.
 
@@ -547,9 +535,9 @@ partition's own constraints time it. The committed budgets in
 with a maximum no lower and a minimum no higher, and the partitions are
 built and signed off to them. The hand-off carries
 the derived budgets. Each partition's sign-off configuration repeats its
-committed budgets as port limits. In the release run
-(``runs/2026-12-24-release-1.0.rst``) ``make budget`` derived exactly the
-committed budgets below.
+committed budgets as port limits. In the release run ``make budget``
+derived exactly the committed budgets below (the files were equal but for
+their comments).
 
 .. list-table:: Committed budgets of ``ctx_slice`` (ps)
    :header-rows: 1
@@ -647,7 +635,9 @@ There, against minima of 0 for the station payloads, the flat timing's
 arrival check failed on 31 inputs, the earliest 13.5 ps before the mean
 (``u_slice0/eng_wbeat_ctx[1]``), while flat hold itself was met at
 +7.60 ps. FF sets the minima because delays are shortest there, and the
-flat timing checks them at SS as well.
+flat timing checks them at SS as well. In the release run every partition
+input arrived at or after its minimum in both modes, the nearest 13.4 ps
+after it (``u_slice0`` ``eng_rreq_left_luma`` at FF).
 
 .. list-table:: Earliest arrival at ``ctx_slice`` inputs at FF and minimum input delay (ps)
    :header-rows: 1
@@ -818,51 +808,53 @@ where one comes before its budget's minimum.
      - ``shift`` SS setup
      - ``shift`` FF hold
    * - flat timing
-     - +32.34
-     - +10.14
-     - +80.34
-     - +10.14
+     - +18.45
+     - +9.94
+     - +61.89
+     - +9.94
    * - ``ctx_slice`` sign-off
-     - +34.7
-     - +10.1
-     - +7,110.4
-     - +10.1
+     - +32.2
+     - +7.0
+     - +7,090.4
+     - +7.0
    * - ``border_store`` sign-off
-     - +213.8
-     - +13.0
-     - +7,224.3
-     - +13.0
+     - +176.1
+     - +7.6
+     - +7,219.6
+     - +7.6
    * - ``trembler_lb`` sign-off
-     - +53.1
-     - +10.6
-     - +90.3
-     - +10.6
+     - +61.2
+     - +9.9
+     - +77.5
+     - +9.9
    * - flat timing on the hand-off views
-     - +34.66
+     - +32.21
      -
      -
      -
 
-The flat timing of record counts the port delays from the mean over every
-register, the partitions' included, which in the release run was 373.1 ps
-at SS, 0.4 ps earlier than the mean at the top's port registers. The
-hand-off constraints use the top's own registers, as the top's sign-off
-does. The read-back times the hand-off views in ``func`` at SS only, with
-the hand-off's own extraction of each level rather than sign-off's
-parasitics, which the flat timing of record reads; the 2.3 ps between the
-two setup figures was not traced further. The
-memories have a typical view only, derated by 10%, so every figure through
-them is an estimate.
+The flat timing of record counts the port delays from the register whose
+clock arrives nearest the mean over every register, the partitions'
+included, which in the release run was 397.5 ps at SS, 2.1 ps later than
+the mean at the top's port registers. The hand-off constraints use the
+top's own registers, as the top's sign-off does. The read-back times the
+hand-off views in ``func`` at SS only, with the hand-off's own extraction
+of each level rather than sign-off's parasitics, which the flat timing of
+record reads. The flat timing of record is worst at ``scan_out[4]`` in
+``func``, from a register of ``u_slice0``'s chain, against a reference
+register of ``u_slice2`` whose capture clock arrives at 366.2 ps with the
+early derate; the top's sign-off reads that port at +61.2 ps. The 13.8 ps
+between the two flat setup figures was not traced further (2.3 ps in
+release 1.0). The memories have a typical view only, derated by 10%, so
+every figure through them is an estimate.
 
 Open items
 ----------
 
-Release 1.0 (``runs/2026-12-24-release-1.0.rst``) passed every step of
-``make signoff`` and ``signoff run --release`` at every level. The release
-1.1 candidate's ``make signoff`` (``runs/2026-12-25-release-1.1.rst``)
-passed at both partitions and failed at the top on one port path's hold
-and on the flat timing's check of partition input arrivals. Both stand in
-``signoff/pending`` with the third, older item.
+Release 1.1 (``runs/2026-12-25-release-1.1-third.rst``) passed every step
+of ``make signoff`` and ``signoff run --release`` at every level, as
+release 1.0 (``runs/2026-12-24-release-1.0.rst``) did. ``signoff/pending``
+keeps one item.
 
 The oldest item concerns a configuration that is not built.
 
@@ -881,8 +873,9 @@ The sign-off also leaves these limits, which are not open items:
 * ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
   the border store and 242 of 1,210 at the top;
 * the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
-* the release 1.1 candidate's layouts hold 166,510 placed cells against
-  the specification's estimate of about 113,000, and sign-off's ``size``
-  check bounds the synthesized cells only;
-* the slice's ``rtl`` check leaves 1,152 compare points downstream of the
-  gated memories to random simulation rather than proof.
+* the release 1.1 layouts hold 166,941 placed cells against the
+  specification's estimate of about 113,000, and sign-off's ``size`` check
+  bounds the synthesized cells only;
+* the slice's ``rtl`` check proves 11,007 of its 11,127 registers' next
+  states and leaves the other 120 to random simulation (64 runs of 20,000 cycles, 0 differences) rather than
+  proof.

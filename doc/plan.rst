@@ -60,7 +60,10 @@ registers and the repair and hold buffers. The release run
 16,792 in the border store and 34,244 at the top, 178,764 in all, from
 26,582, 11,137 and 19,206 synthesized cells, so these counts, not the
 planned ones, size the design. Hold buffers account for 1,381 of a slice's
-cells, 2,480 of the border store's and 8,464 of the top's. The first
+cells, 2,480 of the border store's and 8,464 of the top's. Release 1.1's
+run (``runs/2026-12-25-release-1.1-third.rst``) placed 31,318, 15,275 and
+26,394 cells, 166,941 in all, from 26,757, 11,145 and 19,195 synthesized
+cells, with 337, 783 and 673 hold buffers. The first
 floorplan held 194,301 placed cells (``runs/2026-12-24-first-pass.rst``).
 Most of a slice is registers whose number the queues and pipeline fix: 9,886
 of its 25,252 synthesised cells were flip-flops at the first synthesis, and
@@ -428,6 +431,19 @@ as sign-off times it, on its extracted parasitics.
 
 The memory group is sign-off's macro figure, and each memory the instance's
 figure from its power report. The 16 gates of a partition take 0.02 mW.
+
+The release run (``runs/2026-12-25-release-1.1-third.rst``) has the
+partitions rebuilt after that run with the station minima and the later
+hold changes of finding P7 (``doc/design_review.rst``). Its sign-off
+endpoint slacks (each level's ``timing/func/SS`` and ``FF`` tables) give,
+in ps: the memory gate enables +61.0 setup at SS and +133.7 hold at FF in the slice, +203.2 and
++166.0 in the border store; the memory inputs +59.0 and +24.5 in the slice,
++180.8 and +21.1 in the border store; the slice's read data +568.6 at SS.
+The border store's read-queue registers are worst at SS on their plane
+select (+239.1), so their paths from the memories have at least that. The
+memory pins' clock arrivals were not measured in that run. Its power
+figures are 38.5 mW for the slice and 62.9 mW for the border store, with
+the memories at 27.9 and 55.1 mW.
 
 Clocks, resets and modes
 ------------------------

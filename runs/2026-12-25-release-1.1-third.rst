@@ -1,5 +1,5 @@
-Release 1.1, third candidate run, 2026-12-25
-============================================
+Release 1.1, third candidate run (the release run), 2026-12-25
+==============================================================
 
 The third candidate for release 1.1 was commit ``28c0d29``: the second
 candidate (``runs/2026-12-25-release-1.1-second.rst``) with a delay cell
@@ -44,7 +44,13 @@ partitions' pictures did not change.
 
 ``ctx_slice``: SIGNOFF PASS, 29 passed. ``border_store``: SIGNOFF PASS, 29
 passed. Both ran at three jobs each beside the ``make signoff`` run, from
-13:26.
+13:26. ``trembler_lb`` ran after it, at 14 jobs from 14:37::
+
+    SIGNOFF PASS trembler_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Commit ``28c0d29`` is therefore release 1.1. ``signoff/pending`` drops the
+top's port skew item; the one item left concerns ``LANES`` = 16, a
+configuration that is not built.
 
 Figures
 -------

@@ -335,7 +335,7 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - ``2026-12-25-early-clock-delay.rst``
    * - 2026-12-25
      - all
-     - release 1.1 third candidate ``28c0d29``, clean make signoff: every step passed (SIGNOFF PASS at all three levels, flat timing, scan, floorplan, bumps, hand-off); signoff run --release PASS at the partitions
+     - release 1.1 third candidate ``28c0d29``, clean make signoff: every step passed (SIGNOFF PASS at all three levels, flat timing, scan, floorplan, bumps, hand-off); signoff run --release PASS at every level; release 1.1
      - +32.2, +176.1, +61.2
      - 0
      - +7.0, +7.6, +9.9 at FF
