@@ -34,16 +34,16 @@ workload = "test=workload"
 figure = "die_area_um2"
 max = 34500
 
-# release 1.1: power and area recovery at unchanged function and margins.
-# In the release 1.0 run the sixteen memories took 51 of 59 mW of cell power,
-# clocked in every cycle, and 2,480 hold buffers took 155 um2.
+# release 1.2: spare cells for metal-only changes, at unchanged function.
+# Power holds release 1.1's figure (62.9 mW); cell area allows about 2% of
+# spare cells over release 1.1's 3,019 um2.
 [[goal]]
 figure = "power_mw"
-max = 68.0
+max = 65.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3050
+max = 3080
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -34,16 +34,16 @@ workload = "test=workload"
 figure = "die_area_um2"
 max = 15300
 
-# release 1.1: power and area recovery at unchanged function and margins.
-# In the release 1.0 run the eight memories took 50 of the slice's 60 mW of
-# cell power, clocked in every cycle; hold buffers on input ports pay for the gates.
+# release 1.2: spare cells for metal-only changes, at unchanged function.
+# Power holds release 1.1's figure (38.5 mW); cell area allows about 2% of
+# spare cells over release 1.1's 6,139 um2.
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 40.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6150
+max = 6270
 
 [[goal]]
 figure = "setup_slack_ns"

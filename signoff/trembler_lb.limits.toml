@@ -95,12 +95,12 @@ max = 6
 figure = "die_area_um2"
 max = 126000
 
-# release 1.1: power and area recovery at unchanged function and margins.
-# Power counts every partition copy. In the release 1.0 run 8,464 hold
-# buffers took about 530 um2 of the top's own cells.
+# release 1.2: spare cells for metal-only changes, at unchanged function.
+# Power counts every partition copy and holds release 1.1's figure (226 mW);
+# cell area allows about 3% of spare cells over release 1.1's 4,231 um2.
 [[goal]]
 figure = "power_mw"
-max = 270.0
+max = 235.0
 
 [[goal]]
 figure = "cell_area_um2"
