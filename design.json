@@ -17,6 +17,7 @@
     "rtl/read_rotate.sv",
     "rtl/register_port.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_code.sv",
     "rtl/sensor_interface.sv",
     "rtl/slice_memory_array.sv",
     "rtl/slice_request_sequencer.sv",

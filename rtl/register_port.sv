@@ -20,7 +20,7 @@ module register_port (
   input  logic [31:0] filter_value
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h544C_4231;
+  localparam logic [23:0] BLOCK_ID = 24'h544C_42;
 
   localparam logic [5:0] ID_INDEX = 6'h00;
   localparam logic [5:0] FRAME_INDEX = 6'h01;
@@ -43,11 +43,16 @@ module register_port (
   logic        start;
   logic [5:0]  index;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk(clk),
     .d(reg_req),
     .q(request)
+  );
+
+  revision_code u_revision (
+    .code(revision)
   );
 
   // address and data are held by the host from before reg_req rises until
@@ -57,7 +62,7 @@ module register_port (
 
   always_comb begin
     case (index)
-      ID_INDEX: read_value = BLOCK_ID;
+      ID_INDEX: read_value = {BLOCK_ID, revision};
       FRAME_INDEX: read_value = frame_value;
       SENSOR_INDEX: read_value = sensor_value;
       RESULT_INDEX: read_value = result_value;
