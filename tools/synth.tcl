@@ -1,4 +1,4 @@
-set settings [dict create params {} boxes {} macro_libs {} threads 4]
+set settings [dict create params {} boxes {} kept {} macro_libs {} threads 4]
 foreach word $argv {
   set split [string first = $word]
   dict set settings [string range $word 0 [expr {$split - 1}]] [string range $word [expr {$split + 1}] end]
@@ -40,6 +40,15 @@ set_thread_count [dict get $settings threads]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# kept modules are built alone, and no constant passes their borders: the
+# revision code's bits stay one tie cell each
+foreach module [dict get $settings kept] {
+  set_keep_hierarchy -ports $module
+}
+if {[llength [dict get $settings kept]]} {
+  set_tie_cells -per_port
+}
 
 set read_options [list -top $top -ignore_assertions]
 foreach param [dict get $settings params] {
