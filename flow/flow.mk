@@ -40,10 +40,10 @@ flow_tool_version = $(eval flow_tool_version := $(shell $(OPENROAD_EXE) -version
 flow_words = $(FLOW_SEED) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(flow_tool_version)
 flow_settings = flow/$(1)/config.mk flow/common/settings.mk
 
-flow_hooks_floorplan = check_constraints timing_checks post_floorplan scan_swap macro_rules \
+flow_hooks_floorplan = revision_ties check_constraints timing_checks post_floorplan scan_swap macro_rules \
   slice_macros border_macros top_macros tapcell pdn_partition pdn_top post_pdn post_pdn_top \
   check_supplies bumps bump_sources sensor_supply parasitics
-flow_hooks_place = pins_partition pins_top scan_chains scan_stitch port_buffers post_place parasitics
+flow_hooks_place = pins_partition pins_top scan_chains scan_stitch port_buffers spare_cells post_place parasitics
 flow_hooks_cts = memory_clocks post_cts early_clock scan_order hold_cells parasitics
 flow_hooks_grt = hold_cells parasitics
 flow_hooks_route = post_route parasitics

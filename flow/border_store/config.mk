@@ -14,6 +14,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/border_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
+# spare pools: the registers sit in the three channels between the memory
+# columns, where a reach of 24 um took 25 pools and 59 um2, nearly all the
+# level's room for spares; 32 um takes 13
+export SPARE_REACH = 32
+
 # scan chains, stitched after global placement and put in the order of the
 # clock tree once it is built
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -40,6 +40,15 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
+# spare pools for metal-only changes, before the detailed placement: sites
+# on a grid of 4 um, outside blocks and memories with a halo of 4 um (which
+# also covers the top's channels), chosen until every register lies within
+# 24 um of one (doc/plan.rst, Spare cells)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_REACH ?= 24
+export SPARE_MACRO_HALO ?= 4
+export SPARE_CANDIDATE_STEP ?= 4
+
 # clock tree; the flow's own repair after the tree would keep the port
 # budgets of the ideal clock, so post_cts.tcl reads the constraints again
 # (from LEVEL_SDC_FILE, since SDC_FILE is gone by then) and repairs. The

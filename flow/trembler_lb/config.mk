@@ -32,6 +32,10 @@ export SENSOR_HALO = 4
 export MACRO_ROWS_HALO_X = 3.1
 export MACRO_ROWS_HALO_Y = 1.08
 
+# the revision code's tie cells keep their names and single loads
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_ties.tcl
+export REVISION_INSTANCE = u_register_port.u_revision
+
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
 
