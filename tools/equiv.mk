@@ -20,6 +20,7 @@ EQUIV_CONSTANTS_ctx_slice = scan_en=0
 EQUIV_REMOVED_PORTS_ctx_slice = scan_out
 EQUIV_HINTS_ctx_slice = $(BUILD)/ctx_slice/synth/stages
 EQUIV_NETLIST_ctx_slice = $(BUILD)/ctx_slice/place/ctx_slice.v
+EQUIV_FINAL_ctx_slice = $(BUILD)/ctx_slice/final/ctx_slice.v
 
 # equiv_recipe(level, netlist, folder)
 # the checker refuses paths through the build link and inputs in its own
@@ -46,7 +47,7 @@ define equiv_recipe
 	  fi; }
 endef
 
-.PHONY: equiv-ctx_slice equiv-synth-ctx_slice
+.PHONY: equiv-ctx_slice equiv-synth-ctx_slice equiv-final-ctx_slice
 
 # the last netlist of the flow, after placement and timing repair
 equiv-ctx_slice: $(EQUIV_NETLIST_ctx_slice)
@@ -54,5 +55,11 @@ equiv-ctx_slice: $(EQUIV_NETLIST_ctx_slice)
 
 equiv-synth-ctx_slice: $(BUILD)/ctx_slice/synth/ctx_slice.v
 	$(call equiv_recipe,ctx_slice,$<,$(BUILD)/ctx_slice/equiv/synth)
+
+# the routed netlist, which sign-off's rtl check compares with the RTL by
+# bounded proofs: the edge filter's adder trees can exceed them and then rest
+# on random runs there, so the whole netlist is proved here with the hints
+equiv-final-ctx_slice: $(EQUIV_FINAL_ctx_slice)
+	$(call equiv_recipe,ctx_slice,$<,$(BUILD)/ctx_slice/equiv/final)
 
 CI_TARGETS += equiv-ctx_slice
