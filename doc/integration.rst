@@ -877,5 +877,12 @@ The sign-off also leaves these limits, which are not open items:
   specification's estimate of about 113,000, and sign-off's ``size`` check
   bounds the synthesized cells only;
 * the slice's ``rtl`` check proves 11,007 of its 11,127 registers' next
-  states and leaves the other 120 to random simulation (64 runs of 20,000 cycles, 0 differences) rather than
-  proof.
+  states and leaves the other 120 to random simulation (64 runs of 20,000
+  cycles, 0 differences), since its bounded proofs give up on the edge
+  filter's adder trees. These are result registers of the edge filter and
+  entries of the output queue behind its second half, whose next states
+  depend only on the read window's registers. In the ``--release`` run the
+  check's solver step ended without an answer on the same netlist, and 1,152
+  such points went to random simulation. ``make equiv-final-ctx_slice``, one
+  of the steps of ``make signoff``, proves the whole routed netlist of the
+  slice equal to its RTL.
