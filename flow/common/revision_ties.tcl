@@ -4,7 +4,7 @@
 # module, so the bits are read from its netlist.
 set block [ord::get_db_block]
 set prefix $::env(REVISION_INSTANCE)
-set netlist [open $::env(SYNTH_NETLIST_FILES)]
+set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
 set text [read $netlist]
 close $netlist
 if { ![regexp {module revision_code\(.*?endmodule} $text module] } {
