@@ -124,12 +124,12 @@ $(call flow_results,$(1))/3_6_place_repair_timing.def: $(call flow_results,$(1))
 
 build/$(1)/place/$(1).png: $(call flow_results,$(1))/3_6_place_repair_timing.odb $(call flow_stamps,$(1))/place-picture.sha
 	mkdir -p $$(@D)
-	PICTURE_STEM=$(call flow_results,$(1))/3_6_place_repair_timing \
+	PICTURE_STEM=$(call flow_results,$(1))/3_6_place_repair_timing PICTURE_SPARES=1 \
 	PICTURE_FILE=$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/common/picture.tcl
 
 $(call flow_stamps,$(1))/place-picture.sha: $(call flow_stamps,$(1))/place.sha FORCE
-	$$(call stamp_recipe,$$< flow/common/picture.tcl,picture)
+	$$(call stamp_recipe,$$< flow/common/picture.tcl flow/common/picture_spares.tcl,picture)
 
 # the placed netlist, for the equivalence check, and the chain order
 build/$(1)/place/$(1).v: $(call flow_results,$(1))/3_6_place_repair_timing.odb $(call flow_stamps,$(1))/place-netlist.sha

@@ -82,6 +82,10 @@ if { $routes } {
   select -type Inst -name "input*" -highlight 3
   select -type Inst -name "output*" -highlight 3
   select -type Inst -name "hold*" -highlight 4
+
+  if { [info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) } {
+    source [file join [file dirname [info script]] picture_spares.tcl]
+  }
 }
 
 save_image -area $area -resolution $resolution $::env(PICTURE_FILE)
