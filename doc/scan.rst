@@ -119,7 +119,10 @@ out, and any other cell without a view fails the run. It then checks the
 structure of each chain against its chain file.
 
 * Every name is a scan flip-flop of the netlist and appears in one chain
-  only, and every scan flip-flop of the netlist appears in a chain.
+  only, and every scan flip-flop of the netlist appears in a chain. A spare
+  flip-flop (``spare_*``) whose clock is tied to a constant is no register
+  yet and stays out of the chains. The test counts these, and a spare that a
+  metal-only change has clocked must be in a chain like any other flop.
 * The scan input of each flip-flop is driven, through buffers and inverters
   only, by the output of the flip-flop before it, or by ``scan_in[i]`` for
   the first. ``scan_out[i]`` is driven in the same way by the last.
@@ -239,6 +242,12 @@ passed its 8 chains and the protocol check (12,450 cells, 71 s) and
 ``border_store`` the same (6,524 cells, 31 s). The top passed all 49
 chains, 58,069 flip-flops in all, and the protocol check (67,199 cells,
 118 s).
+
+With the spare pools in the base (release 1.2), ``border_store`` passed its
+8 chains with its 26 spare flip-flops left out. A copy of its routed netlist
+in which ``spare_p00_sdff_0`` takes its clock from a leaf of the tree failed,
+as it must, with ``1 scan flip-flops are in no chain, such as
+spare_p00_sdff_0``.
 
 What the test does not cover
 ----------------------------

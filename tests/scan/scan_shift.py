@@ -1040,11 +1040,27 @@ def check_structure(design, chains, trace, enable_trace, scan_in, scan_out, scan
         faults += [f'chain {chain}: {fault}' for fault in chain_faults[:3]]
         if len(chain_faults) > 3:
             faults.append(f'chain {chain}: {len(chain_faults) - 3} more faults')
-    unchained = [name for name, model, _ in design.cells
-                 if model.model == 'scan_model_sdff' and name not in seen]
+    unchained = [name for index, (name, model, _) in enumerate(design.cells)
+                 if model.model == 'scan_model_sdff' and name not in seen and not spare_flop(design, index)]
     if unchained:
         faults.append(f'{len(unchained)} scan flip-flops are in no chain, such as ' + ', '.join(unchained[:3]))
     return polarities, faults
+
+
+# a spare flip-flop waits for a metal-only change with its clock tied to a
+# constant, so it takes no part in shift; a spare that a change has clocked
+# must be in a chain like any other flop
+def spare_flop(design, index):
+    name, model, _ = design.cells[index]
+    if not name.startswith('spare_'):
+        return False
+    net = design.pin_net(index, 'CLK')
+    if net is None:
+        return False
+    if net in (0, 1):
+        return True
+    driver = design.drivers.get(net)
+    return driver is not None and driver[0] == 'cell' and not design.cells[driver[1]][1].inputs
 
 
 # simulation
@@ -1361,6 +1377,9 @@ def main():
     faults += structure_faults
     lengths = [len(names) for names in chains]
     say(f'{chain_count} chains of {min(lengths)} to {max(lengths)} flip-flops, {sum(lengths)} in all')
+    spares = [name for index, (name, model, _) in enumerate(design.cells)
+              if model.model == 'scan_model_sdff' and spare_flop(design, index)]
+    say(f'{len(spares)} spare flip-flops with their clock tied, outside the chains')
 
     cone, cone_nets = shift_cone(design, chains, scan_out)
     undriven = {net for net in cone_nets if net > 1 and net not in design.drivers}
