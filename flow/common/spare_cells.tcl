@@ -48,7 +48,7 @@ foreach blockage [$block getBlockages] {
 }
 
 # registers, counted in buckets of 2 um; the few that global placement
-# left over a block are legalized outside it, and are not counted
+# left over a block are legalized beside it, so they count at its nearest edge
 array unset registers
 foreach inst [$block getInsts] {
   if { ![regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]] } {
@@ -57,16 +57,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set inside 0
   foreach area $block_areas {
     lassign $area x0 y0 x1 y1
     if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
-      set inside 1
+      set edges [lsort -integer -index 0 [list [list [expr { $x - $x0 }] x [expr { $x0 - $dbu }]] \
+        [list [expr { $x1 - $x }] x [expr { $x1 + $dbu }]] [list [expr { $y - $y0 }] y [expr { $y0 - $dbu }]] \
+        [list [expr { $y1 - $y }] y [expr { $y1 + $dbu }]]]]
+      lassign [lindex $edges 0] gap axis edge
+      set $axis $edge
       break
     }
-  }
-  if { $inside } {
-    continue
   }
   set key [expr { $x / $bucket }],[expr { $y / $bucket }]
   if { [info exists registers($key)] } {
