@@ -475,7 +475,8 @@ is 0 outside a read and holds its value while ``reg_ack`` is high.
    * - 0x00
      - ``ID``
      - read
-     - 31:0 block identifier 0x544C_4231
+     - 31:8 block identifier 0x544C42; 7:0 revision code, 0x31 in the
+       base layers
      - 0x544C_4231
    * - 0x04
      - ``FRAME``
@@ -512,6 +513,15 @@ is 0 outside a read and holds its value while ``reg_ack`` is high.
      - 15:0 filter reads accepted; 31:16 filter writes accepted, each modulo
        65,536 since reset
      - 0
+
+The revision code in ``ID[7:0]`` tells metal revisions apart. Each of its
+bits is driven by a tie cell of its own, with one of the other polarity
+beside it, so a change of metal alone can set any code. The base layers give
+0x31, and each metal-only change that alters function sets a new code
+(0x32, 0x33, and so on). Software reads ``ID`` once after reset, takes
+``ID[31:8]`` = 0x544C42 as the block, and ``ID[7:0]`` as its revision: 0x31
+is the base, and any other value names the metal revision and the changes it
+carries, as its release notes list them.
 
 Other addresses read as 0 and ignore writes. A write to ``FRAME`` takes effect
 for rows that begin after it. A frame width of 0 is stored as 1, and one over
