@@ -177,7 +177,7 @@ proc tie_input { pool iterm x y } {
     set inst [odb::dbInst_create $block $tie(master) $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set tie(net) [odb::dbNet_create $block $name]
+    set tie(net) [odb::dbNet_create $block ${name}_net]
     [$inst findITerm L] connect $tie(net)
     set tie(loads) 0
     incr tie(count)
