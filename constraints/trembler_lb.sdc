@@ -74,6 +74,16 @@ set_input_delay {*}$sensor -min 0 [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$sensor -max [expr {0.3 * $sens_period}] [get_ports "scan_out\[$last\]"]
 set_output_delay {*}$sensor -min 0 [get_ports "scan_out\[$last\]"]
 
+# nothing reads scan_out in functional operation, and the tester reads it only
+# while shifting, no sooner than four core cycles after a capture (the scan
+# testbench fails the run otherwise), so in func the core chains' outputs get
+# four cycles, with hold kept at the launch edge. The flow and make budget
+# keep one cycle, so the layouts and the partitions' budgets stay as built
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "func"} {
+  set_multicycle_path 4 -setup -to $core_scan_out
+  set_multicycle_path 3 -hold -to $core_scan_out
+}
+
 # test_mode and scan_en get no case analysis here: holding the clock gates'
 # test enable at 1 would leave the gated registers untimed, and shift paths
 # would get no hold repair. Both are constant in the sign-off modes, so only

@@ -440,6 +440,13 @@ registers, which the resolved constraints name as a reference pin.
      - one core period, no hold check
      - asynchronous
 
+Nothing reads ``scan_out`` in functional operation, and the tester reads it
+only while shifting, no sooner than four ``core_clk`` cycles after a capture
+(see Scan). The sign-off and flat timing therefore give the outputs of the
+``core_clk`` chains four cycles in ``func``, with their hold check at the
+launch edge. The flow and ``make budget`` keep one cycle, so the layouts and
+the partition budgets are unchanged.
+
 The minimum delays of 0 ask two things of the neighbours at the block's
 reference edge. An engine or the filter pipeline must hold its outputs until
 that edge has reached the block's port registers, so its own clock-to-output

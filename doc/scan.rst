@@ -161,7 +161,8 @@ cycle without one. Each shift cycle it applies a new bit at every
 earlier, inverted when the chain inverts.
 
 The constraints give ``test_mode`` and ``scan_en`` a multicycle path of four
-core cycles, which holds only if the tester leaves them that long. The
+core cycles, and the top's ``core_clk`` scan outputs the same in ``func``,
+which holds only if the tester leaves them that long. The
 testbench checks this on its own stimulus and fails the run on any of these:
 
 * a clock edge in test mode, shift or capture, less than four cycles after
