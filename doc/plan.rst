@@ -485,6 +485,91 @@ and the ``sens_alarm`` output register have no reset, so an alarm that rises
 during a core reset still reaches the pin within 6 cycles. Chains stay within one clock domain. Clock gates are
 ``ICGx1`` behind ``clock_gate``, with their test enable on ``test_mode``.
 
+Spare cells
+-----------
+
+Every level carries pools of spare cells in its base layers, so that a
+functional change after the base masks are made needs new metal and vias
+only. The mix of a pool follows the changes that a block like this one
+takes after tape-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells it takes
+   * - decode of a new address or state
+     - two NAND2 or NOR2 and an inverter
+   * - compare of two bits, or an equality term
+     - XOR2, then NOR2 or NAND2
+   * - counter bit, or a new register bit with an enable
+     - a flip-flop, XOR2 or AOI22/OAI22 with an inverter
+   * - two-way mux on a data path
+     - AOI22 or OAI22 and an inverter
+   * - a term added to an existing condition
+     - AOI21 or OAI21
+   * - a repaired path or a longer wire
+     - a buffer
+   * - a group of new registers that hold their value
+     - a clock gate
+
+One pool therefore holds 15 cells: two each of ``NAND2x1``, ``NOR2x1``
+and ``INVx1``, one each of ``BUFx2``, ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1`` and ``XOR2x1`` (all LVT, as on the design's
+fastest paths), two ``SDFHx1`` (RVT, the design's own flip-flop) and one
+``ICGx1``, the design's clock gate. Its 38 inputs sit on four ``TIELOx1``
+cells, ten pins at most to a tie, and its outputs are open. A pool takes
+2.38 um2 and about 4.5 by 1 um. Cells are named
+``spare_<pool>_<kind>_<n>``, for instance ``spare_p07_xor2_0``, and the
+ties ``spare_<pool>_tie_<n>`` drive nets ``spare_<pool>_tie_<n>_net``.
+
+The distance from a register to its pool bounds what a change can add to a
+path. At the slow corner an LVT gate of size 1 adds 5.1 ps per fF of load
+(``INVx1``), and a signal wire 0.173 fF and 32 ohm per um, so a wire of
+*d* um from the gate adds about 0.9 *d* ps, plus 0.5 *r c d*\ :sup:`2` in
+the wire itself. A change that takes a pool at distance *d* from its
+registers adds about 2 *d* of wire to the path: 44 ps at 24 um and 58 ps at
+32 um, against the period of 888.9 ps. The flow therefore places pools so
+that every register lies within 24 um (Manhattan) of one in the slices and
+at the top, and within 32 um in the border store, whose registers sit in
+three channels between memory columns and whose worst setup path has more
+than 150 ps to spare. Legalization and repair move cells after the pools
+are chosen, so the routed layout is held to 30 um and 38 um.
+
+``flow/common/spare_cells.tcl`` runs after global placement, before the
+detailed placement. It takes sites on a 4 um grid outside every block and
+memory with a 4 um halo and outside every placement blockage, which keeps
+pools out of the memory halos, the top's channels between partitions and
+the sensor keep-out. It then picks, one at a time, the site that brings the
+most registers not yet served within reach, until every register is. A
+register that global placement left over a block counts at the block's
+nearest edge. The gates and ties are ``dont_touch``, so repairs leave
+them. The flip-flops and clock gates are not, because a ``dont_touch``
+flip-flop stops the clock tree builder, but their clock pins are tied low,
+so they are no sinks of the tree. The scan chains are stitched before the
+pools exist, so the spare flip-flops are in no chain, and the scan shift
+test counts them apart.
+
+``scripts/spare_pools.py`` reports each routed level's pools (``make
+spare-pools``, one of the steps of ``make signoff``): cells and area by
+kind, each pool's centre, and for each kind the register farthest from the
+nearest pool that holds it. It fails on a missing kind in a pool, a
+register beyond the level's distance, a spare input on no tie or a spare
+output on a net (unless a change has used that spare and says so). The
+placed pictures show the pools in cyan with their names.
+
+Revision code
+~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from ``revision_code``, a module that synthesis keeps
+whole, so that each bit is one tie cell of its own (0x31: ``TIEHIx1`` on
+bits 0, 4 and 5, ``TIELOx1`` on the others). Before the tie repair of the
+floorplan, ``flow/common/revision_ties.tcl`` renames them ``revision_bit<k>``,
+their nets ``revision_code<k>``, and sets both ``dont_touch``, so each keeps
+its single load. The spare step puts a tie of the other polarity,
+``revision_bit<k>_other``, beside each. A bit is flipped by moving its net
+from one tie to the other, in metal and vias only.
+
 Requirement coverage
 --------------------
 
