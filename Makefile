@@ -14,6 +14,7 @@ include tools/equiv.mk
 -include scripts/flat_timing.mk
 -include scripts/handoff.mk
 -include scripts/spare_pools.mk
+-include scripts/clock_arrivals.mk
 
 .PHONY: all synth budget early lock ci ci-signoff model bench FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -127,6 +128,7 @@ whole-checks: whole-route-trembler_lb
 	done
 whole-flat-timing: whole-signoff-trembler_lb
 	@$(call signoff_step,flat-timing)
+	@$(call signoff_step,clock-arrivals)
 
 # sign-off reads the bump feed points from a committed copy of what the
 # top's flow writes; the copy must match the layout
