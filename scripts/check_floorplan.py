@@ -41,7 +41,8 @@ SLICES_EAST = [3]
 NORTH_PORTS = ["reg_*", "sens_clk", "sens_rst_n", "sens_alarm", "core_rst_n",
                "test_mode", "scan_en", "scan_in*", "scan_out*"]
 PLAIN_FLOPS = [("DFFHQN*", "*stage1_q*"), ("DFFLQN*", "*stage1_q*"),
-               ("DFFASRHQN*", "*reset_sync*"), ("DFFASRHQN*", "*rst_n_q*")]
+               ("DFFASRHQN*", "*reset_sync*"), ("DFFASRHQN*", "*rst_n_q*"),
+               ("DFFHQN*", "spare_*"), ("DFFASRHQN*", "spare_*")]
 
 
 class Box:

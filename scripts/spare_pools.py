@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-DEFAULT_MIX = "nand2=2,nor2=2,inv=2,buf=1,aoi21=1,oai21=1,aoi22=1,oai22=1,xor2=1,sdff=2,icg=1"
+DEFAULT_MIX = "nand2=2,nor2=2,inv=2,buf=1,aoi21=1,oai21=1,aoi22=1,oai22=1,xor2=1,sdff=2,icg=1,hold=1"
 REGISTERS = ("SDF", "DFF", "DHL", "DLL", "ASYNC")
 TIES = ("TIELO", "TIEHI")
 SPARE_NAME = re.compile(r"spare_([A-Za-z0-9]+)_([A-Za-z0-9]+)_(\d+)$")

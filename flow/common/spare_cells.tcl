@@ -21,9 +21,16 @@ set spare_mix {
   xor2 XOR2x1_ASAP7_75t_L 1
   sdff SDFHx1_ASAP7_75t_R 2
   icg ICGx1_ASAP7_75t_R 1
+  hold HB4xp67_ASAP7_75t_R 1
 }
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+if { [info exists ::env(SPARE_EXTRA_MIX)] } {
+  lappend spare_mix {*}$::env(SPARE_EXTRA_MIX)
+}
 set tie_loads 10
+
+# set and reset pins tie high, so that a spare flop with them is a plain
+# one; every other input ties low
+set tie_high_pins {SETN RESETN}
 
 # settings of the level
 set reach [expr { round($::env(SPARE_REACH) * $dbu) }]
@@ -168,17 +175,18 @@ while { $uncovered > 0 } {
 }
 set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
 
-# a spare input pin on the pool's current tie net, a new tie every ten pins
-proc tie_input { pool iterm x y } {
-  upvar #0 spare_tie tie
+# a spare input pin on the pool's current tie net of its level, a new tie
+# every ten pins
+proc tie_input { pool level iterm x y } {
+  upvar #0 spare_tie_$level tie
   if { $tie(loads) == $tie(limit) } {
-    set name [format "spare_%s_tie_%d" $pool $tie(count)]
+    set name [format "spare_%s_%s_%d" $pool $tie(kind) $tie(count)]
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $tie(master) $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set tie(net) [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm L] connect $tie(net)
+    [$inst findITerm $tie(pin)] connect $tie(net)
     set tie(loads) 0
     incr tie(count)
   }
@@ -193,7 +201,10 @@ foreach site $sites {
   lassign $site x y
   set pool [format "p%02d" $pool_index]
   incr pool_index
-  array set ::spare_tie [list loads $tie_loads limit $tie_loads count 0 net NULL master $tie_master]
+  array set ::spare_tie_low [list loads $tie_loads limit $tie_loads count 0 net NULL kind tie pin L \
+    master [$db findMaster TIELOx1_ASAP7_75t_L]]
+  array set ::spare_tie_high [list loads $tie_loads limit $tie_loads count 0 net NULL kind tiehi pin H \
+    master [$db findMaster TIEHIx1_ASAP7_75t_L]]
   set cells {}
   foreach {kind master_name count} $spare_mix {
     set master [$db findMaster $master_name]
@@ -225,14 +236,15 @@ foreach site $sites {
       if { [$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" } {
         continue
       }
-      tie_input $pool [$inst findITerm [$mterm getName]] $cursor [expr { $cell_y - $row_height }]
+      set level [expr { [$mterm getName] in $tie_high_pins ? "high" : "low" }]
+      tie_input $pool $level [$inst findITerm [$mterm getName]] $cursor [expr { $cell_y - $row_height }]
     }
     incr cursor [$master getWidth]
   }
 }
 # dont_touch once wired: gates, ties and tie nets
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] && ![regexp {^(SDF|ICG)} [[$inst getMaster] getName]] } {
+  if { [string match spare_* [$inst getName]] && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 1
   }
 }

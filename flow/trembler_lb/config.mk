@@ -32,6 +32,10 @@ export SENSOR_HALO = 4
 export MACRO_ROWS_HALO_X = 3.1
 export MACRO_ROWS_HALO_Y = 1.08
 
+# the top's spare pools also hold a flop of its reset registers' kind and
+# one of its synchronisers' first stages
+export SPARE_EXTRA_MIX = dffr DFFASRHQNx1_ASAP7_75t_R 1 dff DFFHQNx1_ASAP7_75t_R 1
+
 # the revision code's tie cells keep their names and single loads
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_ties.tcl
 export REVISION_INSTANCE = u_register_port.u_revision
