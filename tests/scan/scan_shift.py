@@ -1047,12 +1047,13 @@ def check_structure(design, chains, trace, enable_trace, scan_in, scan_out, scan
     return polarities, faults
 
 
-# a spare flip-flop waits for a metal-only change with its clock tied to a
-# constant, so it takes no part in shift; a spare that a change has clocked
+# a spare flip-flop (spare_*, also inside a partition) waits for a
+# metal-only change with its clock tied to a constant, so it takes no part
+# in shift; a spare that a change has clocked
 # must be in a chain like any other flop
 def spare_flop(design, index):
     name, model, _ = design.cells[index]
-    if not name.startswith('spare_'):
+    if not name.split('/')[-1].startswith('spare_'):
         return False
     net = design.pin_net(index, 'CLK')
     if net is None:
