@@ -542,9 +542,11 @@ partition's own constraints time it. The committed budgets in
 with a maximum no lower and a minimum no higher, and the partitions are
 built and signed off to them. The hand-off carries
 the derived budgets. Each partition's sign-off configuration repeats its
-committed budgets as port limits. In the release run ``make budget``
-derived exactly the committed budgets below (the files were equal but for
-their comments).
+committed budgets as port limits. Release 1.2 took the budgets that
+``make budget`` derived from its top, whose synthesis changed with the
+revision code: nine ports moved by 5 to 40 ps, the largest being
+``eng_wbeat_credit`` (240 to 275 ps) and ``seq_row_done`` (260 to 300 ps),
+both register outputs with time to spare.
 
 .. list-table:: Committed budgets of ``ctx_slice`` (ps)
    :header-rows: 1
@@ -559,17 +561,17 @@ their comments).
      - 180
      -
    * - ``eng_rreq_valid``, ``eng_wbeat_valid``, ``eng_rbeat_ready``
-     - 220, 225, 175
+     - 220, 230, 170
      -
    * - ``seq_frame_start``, ``seq_row_beats``
-     - 220, 200
+     - 220, 195
      -
    * - ``eng_rbeat`` payload, ``eng_rbeat_valid``
      -
      - 75, 190
    * - ``eng_rreq_credit``, ``eng_wbeat_credit``, ``seq_row_done``
      -
-     - 285, 240, 260
+     - 280, 275, 300
    * - ``scan_in``, ``scan_out``
      - 375
      - 375
@@ -587,11 +589,11 @@ their comments).
      - 180
      -
    * - ``flt_req_valid``, ``flt_req_write``, ``flt_rbeat_ready``
-     - 225, 175, 170
+     - 230, 175, 175
      -
    * - ``flt_rbeat_data``, ``flt_rbeat_valid``, ``flt_req_credit``
      -
-     - 65, 190, 235
+     - 65, 180, 235
    * - ``scan_in``, ``scan_out``
      - 375
      - 375

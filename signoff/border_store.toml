@@ -42,11 +42,11 @@ output_ns = [0.000, 0.065]
 
 [[timing.port]]
 name = ["flt_rbeat_ready"]
-input_ns = [0.000, 0.170]
+input_ns = [0.000, 0.175]
 
 [[timing.port]]
 name = ["flt_rbeat_valid"]
-output_ns = [0.000, 0.190]
+output_ns = [0.000, 0.180]
 
 [[timing.port]]
 name = ["flt_req_column", "flt_req_plane"]
@@ -62,7 +62,7 @@ input_ns = [-0.025, 0.165]
 
 [[timing.port]]
 name = ["flt_req_valid"]
-input_ns = [0.030, 0.225]
+input_ns = [0.030, 0.230]
 
 [[timing.port]]
 name = ["flt_req_write"]

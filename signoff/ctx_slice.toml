@@ -38,7 +38,7 @@ output_ns = [0.000, 0.075]
 
 [[timing.port]]
 name = ["eng_rbeat_ready"]
-input_ns = [0.000, 0.175]
+input_ns = [0.000, 0.170]
 
 [[timing.port]]
 name = ["eng_rbeat_valid"]
@@ -54,7 +54,7 @@ input_ns = [-0.015, 0.165]
 
 [[timing.port]]
 name = ["eng_rreq_credit"]
-output_ns = [0.000, 0.285]
+output_ns = [0.000, 0.280]
 
 [[timing.port]]
 name = ["eng_rreq_edge"]
@@ -82,7 +82,7 @@ input_ns = [-0.020, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_credit"]
-output_ns = [0.000, 0.240]
+output_ns = [0.000, 0.275]
 
 [[timing.port]]
 name = ["eng_wbeat_ctx"]
@@ -90,7 +90,7 @@ input_ns = [-0.025, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_valid"]
-input_ns = [0.000, 0.225]
+input_ns = [0.000, 0.230]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -106,11 +106,11 @@ input_ns = [0.000, 0.220]
 
 [[timing.port]]
 name = ["seq_row_beats"]
-input_ns = [0.000, 0.200]
+input_ns = [0.000, 0.195]
 
 [[timing.port]]
 name = ["seq_row_done"]
-output_ns = [0.000, 0.260]
+output_ns = [0.000, 0.300]
 
 [[crossing]]
 scheme = "static"
