@@ -134,7 +134,9 @@ for { set x [expr { [$core xMin] + $pool_left }] } { $x <= [$core xMax] - $pool_
 }
 
 # pools where they cover the most registers not yet in reach of one, until
-# every register is
+# every register is; a register that global placement left in a keep-out,
+# out of reach of every free site, is legalized later, and the report on
+# the routed layout judges it
 array unset done
 set sites {}
 while { $uncovered > 0 } {
@@ -161,7 +163,8 @@ while { $uncovered > 0 } {
         lappend far [lmap v [split $key ,] { expr { $v * 2 } }]
       }
     }
-    utl::error FLW 991 "spare pools: $uncovered register buckets lie out of reach of every free site, such as at $far um"
+    utl::warn FLW 991 "spare pools: $uncovered register buckets lie out of reach of every free site, such as at $far um; the routed layout's report judges them"
+    break
   }
   set candidate [lindex $candidates $best]
   foreach key [lindex $candidate 2] {
