@@ -256,7 +256,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 993 "spare pools: [llength $sites] pools of [llength $cells] cells, every register within $::env(SPARE_REACH) um of a site"
+utl::info FLW 993 "spare pools: [llength $sites] pools of [llength $cells] cells; every register but those in $uncovered buckets within $::env(SPARE_REACH) um of a site"
 
 # the revision code: beside each bit's tie, one of the other polarity, so
 # that moving the bit's load from one to the other flips it
