@@ -13,6 +13,8 @@ SPARE_MAX_DISTANCE_border_store ?= 38
 SPARE_MAX_DISTANCE_trembler_lb ?= 30
 
 # the top's pools also hold its reset register and synchroniser flops
+# the top's revision code, in the base layers
+SPARE_REVISION_trembler_lb ?= --revision-code 0x31
 SPARE_MIX_trembler_lb ?= --mix nand2=2,nor2=2,inv=2,buf=1,aoi21=1,oai21=1,aoi22=1,oai22=1,xor2=1,sdff=2,icg=1,hold=1,dffr=1,dff=1
 
 .PHONY: spare-pools FORCE
@@ -27,7 +29,7 @@ $(spare_pools_dir)/$(1).rpt: FORCE
 	@rm -f $(spare_pools_dir)/$(1).tsv
 	@python3 scripts/spare_pools.py $(BUILD)/$(1)/final/$(1).def \
 	  --lefs $(BUILD)/$(1)/flow/results/asap7/$(1)/base/layout.lefs \
-	  --max-distance $$(SPARE_MAX_DISTANCE_$(1)) --tsv $(spare_pools_dir)/$(1).tsv $$(SPARE_MIX_$(1)) $$(SPARE_POOLS_OPTIONS) \
+	  --max-distance $$(SPARE_MAX_DISTANCE_$(1)) --tsv $(spare_pools_dir)/$(1).tsv $$(SPARE_MIX_$(1)) $$(SPARE_REVISION_$(1)) $$(SPARE_POOLS_OPTIONS) \
 	  > $$@.new 2>&1; \
 	status=$$$$?; \
 	if [ $$$$status -ne 0 ] && ! tail -n 1 $$@.new | grep -q '^spare pools: .* FAIL'; then \

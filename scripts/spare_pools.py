@@ -28,6 +28,9 @@ parser.add_argument("--mix", default=DEFAULT_MIX, help="cells every pool must ho
 parser.add_argument("--allow-used", action="store_true",
                     help="list spare cells that a metal-only change wired up as used, not as faults")
 parser.add_argument("--tsv", help="also write the table by kind to this file")
+parser.add_argument("--revision-code", help="the code that the revision ties must give (0xNN), where the level has them")
+parser.add_argument("--revision-distance", type=float, default=2.0,
+                    help="largest distance between a revision bit's two ties (um)")
 args = parser.parse_args()
 
 
@@ -339,6 +342,45 @@ def check():
         for name, how in used:
             faults.append(f"{plain(name)}: wired up ({how})")
 
+    # revision code: each bit a pair of ties of both polarities side by
+    # side, one of them driving the bit's single load, the other open
+    revision_lines = []
+    if args.revision_code is not None:
+        expected = int(args.revision_code, 16)
+        code = 0
+        for bit in range(8):
+            pair = [f"revision_bit{bit}", f"revision_bit{bit}_other"]
+            missing = [name for name in pair if name not in components]
+            if missing:
+                faults.append(f"revision bit {bit}: no cell {' '.join(missing)}")
+                continue
+            masters = [components[name][0] for name in pair]
+            highs = [master.startswith("TIEHI") for master in masters]
+            if not all(master.startswith(TIES) for master in masters) or highs[0] == highs[1]:
+                faults.append(f"revision bit {bit}: {masters[0]} and {masters[1]} are not ties of both polarities")
+                continue
+            drivers = []
+            for name, high in zip(pair, highs):
+                outputs = [pin for pin in macros[components[name][0]]["outputs"] if (name, pin) in pin_net]
+                for pin in outputs:
+                    loads = [load for load in nets[pin_net[(name, pin)]] if load != (name, pin)]
+                    drivers.append((name, high, loads))
+            if len(drivers) != 1 or len(drivers[0][2]) != 1:
+                faults.append(f"revision bit {bit}: {len(drivers)} of its ties drive a net, "
+                              f"with {', '.join(str(len(d[2])) for d in drivers) or 'no'} loads; one tie with one load expected")
+                continue
+            name, high, loads = drivers[0]
+            code |= high << bit
+            (x0, y0, _, _), (x1, y1, _, _) = box(pair[0]), box(pair[1])
+            gap = abs(x0 - x1) + abs(y0 - y1)
+            if gap > args.revision_distance:
+                faults.append(f"revision bit {bit}: its ties lie {gap:.2f} um apart, over {args.revision_distance:g} um")
+            revision_lines.append(f"bit {bit}: {int(high)} from {name}, load {plain(loads[0][0])}/{loads[0][1]}, "
+                                  f"ties {gap:.2f} um apart")
+        if code != expected:
+            faults.append(f"revision code 0x{code:02X}, not 0x{expected:02X}")
+        revision_lines.insert(0, f"revision code 0x{code:02X} (expected 0x{expected:02X})")
+
     # report
     lines = [f"spare pools of {design} ({args.def_file})", ""]
     table = [("kind", "cells", "master", "area_um2", "pools", "farthest_um", "farthest_register", "nearest_pool")]
@@ -359,6 +401,9 @@ def check():
         pool_rows.append((pool, str(pools[pool]["cells"]), f"{centres[pool][0]:.3f}", f"{centres[pool][1]:.3f}",
                           f"{right - left:.3f}", f"{top - bottom:.3f}"))
     lines += aligned(pool_rows)
+
+    if revision_lines:
+        lines += ["", revision_lines[0]] + [f"  {line}" for line in revision_lines[1:]]
 
     if used:
         lines += ["", f"used spare cells: {len(used)}"]
