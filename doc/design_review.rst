@@ -598,3 +598,105 @@ closed all nine at every level.
      - ``runs/2026-12-25-release-1.1-second.rst`` (the failure),
        ``runs/2026-12-25-early-clock-delay.rst``; sign-off ``clocks`` in
        ``runs/2026-12-25-release-1.1-third.rst``
+
+Findings of the release 1.1 run and the spare cells
+---------------------------------------------------
+
+F1 to F3 came from the release 1.1 run
+(``runs/2026-12-25-release-1.1-third.rst``). The spare pools and the
+revision code of release 1.2 changed the architecture and were reviewed by
+reading in the same way, against the first base with pools; S1 to S5 are
+that review's findings. The release 1.2 run closes all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - moderate
+     - The flat timing read setup at SS in ``func`` 13.8 ps below the
+       hand-off read-back (+18.45 against +32.21 ps), under each level's
+       20 ps. The two reports name different ends: the flat timing's worst
+       is ``scan_out[4]``, launched by the last flop of ``u_slice0``'s chain
+       4 and measured against an output delay of 0.3 periods on a
+       reference register of ``u_slice2``, whose early arrival the flat
+       session takes with only 8.4 ps of common path credit. Nothing reads
+       ``scan_out`` in functional operation.
+     - In ``func`` the top's ``core_clk`` scan outputs get four cycles, hold
+       at the launch edge, because the tester reads them only while
+       shifting, at least four core cycles after a capture, which the scan
+       testbench enforces. The flow and the partition budgets keep one
+       cycle.
+     - flat timing of the release 1.2 run; ``make scan-trembler_lb``
+   * - F2
+     - low
+     - The slice's ``rtl`` check left 120 of 11,127 registers' next states
+       (30 edge filter results, 90 output queue entries behind them) to
+       random simulation in the release 1.1 run, and 1,152 in its
+       ``--release`` run: its bounded proofs give up on the edge filter's
+       adder trees, which synthesis built anew for release 1.1 (471 full
+       adders against 290). Names, clocks, resets and macro pins all pair.
+     - ``make equiv-final-ctx_slice``, a step of ``make signoff``, proves
+       the whole routed slice equal to its RTL with the synthesis stages as
+       hints (a changed gate in ``result_luma[13]``'s logic fails it). The
+       sign-off check's own bound is not the project's to change.
+     - ``make equiv-final-ctx_slice`` in the release 1.2 run
+   * - F3
+     - low
+     - The memory clock pins' arrivals were not measured in the release 1.1
+       run: sign-off's ``sta.tsv`` holds flip-flop sinks only, so the plan's
+       arrival table still came from an earlier candidate.
+     - ``make clock-arrivals``, a step of ``make signoff``, times the
+       memory and block clock pins and the flip-flops of every level at SS
+       and FF from the sign-off runs, and fails unless its flip-flop
+       arrivals match sign-off's within 0.05 ps.
+     - ``make clock-arrivals`` in the release 1.2 run
+   * - S1
+     - moderate
+     - The plan rated a change's added delay with an LVT gate driving both
+       wires, 44 ps at 24 um. The wire to the pool is driven by the
+       register itself, an RVT ``SDFHx1`` at 7.3 ps per fF, so a pool at
+       24 um adds about 55 ps, more than the 30 to 70 ps of the slices'
+       worst paths.
+     - The plan derives the reach with the register's drive and the wire's
+       own delay, and states that changes on those paths take a nearer pool
+       or a larger cell: a reach that served them (about 13 um) would take
+       3.4 times the pools, more area than each level leaves for spares.
+     - ``doc/plan.rst`` (Spare cells); ``make spare-pools``
+   * - S2
+     - moderate
+     - The pools held only ``SDFHx1``, which has no reset, while the top's
+       reset registers are ``DFFASRHQNx1`` and its synchroniser first
+       stages ``DFFHQNx1``, which must stay out of the chains.
+     - Each of the top's pools also holds a ``DFFASRHQNx1`` (set and reset
+       tied high) and a ``DFFHQNx1``.
+     - ``make spare-pools`` (mix of every top pool); ``make
+       check-floorplan-trembler_lb`` (plain flops allowed by name)
+   * - S3
+     - moderate
+     - The plan said nothing of how a used spare flop is clocked, and the
+       pool had no hold cell: at the top a one-gate path between leaves
+       whose arrivals differ by 36 ps at FF can miss hold by 6 ps, and the
+       pool's only delay cell was its buffer.
+     - A used spare flop or clock gate takes the leaf net of the registers
+       it joins, and each pool holds an ``HB4xp67`` hold cell.
+     - ``doc/plan.rst`` (Spare cells); the slice ECO trial
+   * - S4
+     - low
+     - The mix table rated a counter bit at three cells; with enable and
+       synchronous clear on a flop with only an inverted output it takes a
+       flop and five gates.
+     - The table lists it so; a slice's pool holds one such bit.
+     - ``doc/plan.rst`` (Spare cells)
+   * - S5
+     - low
+     - Release 1.1 already read ``ID`` = 0x544C_4231, so the code alone does
+       not tell it from the release 1.2 base.
+     - ``doc/interface.rst`` says that the code tells apart the metal
+       revisions of one set of base layers.
+     - ``doc/interface.rst`` (Register map)

@@ -521,7 +521,9 @@ beside it, so a change of metal alone can set any code. The base layers give
 (0x32, 0x33, and so on). Software reads ``ID`` once after reset, takes
 ``ID[31:8]`` = 0x544C42 as the block, and ``ID[7:0]`` as its revision: 0x31
 is the base, and any other value names the metal revision and the changes it
-carries, as its release notes list them.
+carries, as its release notes list them. The code tells apart the metal
+revisions of one set of base layers; a new base starts again at 0x31, and
+releases before 1.2, whose ``ID`` read the same value, had no spare cells.
 
 Other addresses read as 0 and ignore writes. A write to ``FRAME`` takes effect
 for rows that begin after it. A frame width of 0 is stored as 1, and one over

@@ -502,8 +502,13 @@ takes after tape-out.
      - two NAND2 or NOR2 and an inverter
    * - compare of two bits, or an equality term
      - XOR2, then NOR2 or NAND2
-   * - counter bit, or a new register bit with an enable
-     - a flip-flop, XOR2 or AOI22/OAI22 with an inverter
+   * - counter bit with an enable and a synchronous clear
+     - a flip-flop, XOR2, AOI22 or OAI22 for the enable, NOR2 for the
+       clear, and an inverter for the flop's inverted output
+   * - new register bit with an enable
+     - a flip-flop, AOI22 or OAI22 and an inverter
+   * - a new path that misses hold
+     - a hold cell
    * - two-way mux on a data path
      - AOI22 or OAI22 and an inverter
    * - a term added to an existing condition
@@ -513,28 +518,44 @@ takes after tape-out.
    * - a group of new registers that hold their value
      - a clock gate
 
-One pool therefore holds 15 cells: two each of ``NAND2x1``, ``NOR2x1``
+One pool therefore holds 16 cells: two each of ``NAND2x1``, ``NOR2x1``
 and ``INVx1``, one each of ``BUFx2``, ``AOI21x1``, ``OAI21x1``,
 ``AOI22x1``, ``OAI22x1`` and ``XOR2x1`` (all LVT, as on the design's
-fastest paths), two ``SDFHx1`` (RVT, the design's own flip-flop) and one
-``ICGx1``, the design's clock gate. Its 38 inputs sit on four ``TIELOx1``
-cells, ten pins at most to a tie, and its outputs are open. A pool takes
-2.38 um2 and about 4.5 by 1 um. Cells are named
+fastest paths), two ``SDFHx1`` (RVT, the design's own flip-flop), one
+``ICGx1``, the design's clock gate, and one ``HB4xp67`` hold cell. At the
+top, whose reset registers and synchroniser first stages are plain
+flip-flops, each pool also holds a ``DFFASRHQNx1`` and a ``DFFHQNx1``. The
+inputs sit on ``TIELOx1`` cells, ten pins at most to a tie, but for set and
+reset pins, which sit on a ``TIEHIx1``, and the outputs are open. A pool
+takes 2.48 um2 (3.24 um2 at the top) and about 5 by 1 um. A slice's pools
+can hold one counter bit with enable and clear each, or two where the
+``OAI22`` serves as the second XOR. Cells are named
 ``spare_<pool>_<kind>_<n>``, for instance ``spare_p07_xor2_0``, and the
 ties ``spare_<pool>_tie_<n>`` drive nets ``spare_<pool>_tie_<n>_net``.
 
 The distance from a register to its pool bounds what a change can add to a
-path. At the slow corner an LVT gate of size 1 adds 5.1 ps per fF of load
-(``INVx1``), and a signal wire 0.173 fF and 32 ohm per um, so a wire of
-*d* um from the gate adds about 0.9 *d* ps, plus 0.5 *r c d*\ :sup:`2` in
-the wire itself. A change that takes a pool at distance *d* from its
-registers adds about 2 *d* of wire to the path: 44 ps at 24 um and 58 ps at
-32 um, against the period of 888.9 ps. The flow therefore places pools so
+path. A signal wire is 0.173 fF and 32 ohm per um. At the slow corner the
+register's own ``SDFHx1`` (RVT) adds 7.3 ps per fF of load, so the wire to a
+pool *d* um away adds 1.27 *d* ps, and an LVT gate of size 1 adds 5.1 ps per
+fF (``INVx1``), so the wire back adds 0.88 *d* ps, each plus
+0.5 *r c d*\ :sup:`2` in the wire itself. A change that takes a pool at
+distance *d* from its registers therefore adds about 55 ps at 24 um and
+75 ps at 32 um, against the period of 888.9 ps. The flow places pools so
 that every register lies within 24 um (Manhattan) of one in the slices and
 at the top, and within 32 um in the border store, whose registers sit in
 three channels between memory columns and whose worst setup path has more
 than 150 ps to spare. Legalization and repair move cells after the pools
-are chosen, so the routed layout is held to 30 um and 38 um.
+are chosen, so the routed layout is held to 30 um and 38 um. A change on a
+path with less slack than that (the slices' worst paths have 30 to 70 ps)
+takes a nearer pool, where one is, or a larger cell than the pool's. A
+reach short enough for those paths, about 13 um, would take some 3.4 times
+the pools, more area than each level leaves for spares.
+
+A change that takes a spare flip-flop or clock gate connects its clock pin
+to the leaf net of the tree that clocks the registers it joins, so that it
+is clocked with them, and its scan enable to the chain's ``scan_en`` if it
+also joins a chain, or leaves it tied. Its new paths are timed by sign-off
+at both corners, and a hold miss takes the pool's hold cell.
 
 ``flow/common/spare_cells.tcl`` runs after global placement, before the
 detailed placement. It takes sites on a 4 um grid outside every block and
@@ -568,7 +589,11 @@ floorplan, ``flow/common/revision_ties.tcl`` renames them ``revision_bit<k>``,
 their nets ``revision_code<k>``, and sets both ``dont_touch``, so each keeps
 its single load. The spare step puts a tie of the other polarity,
 ``revision_bit<k>_other``, beside each. A bit is flipped by moving its net
-from one tie to the other, in metal and vias only.
+from one tie to the other, in metal and vias only. ``make spare-pools``
+checks on the routed top that each bit has its two ties within 2 um, one of
+them driving the bit's single load, and that they give the expected code;
+it fails on a code other than 0x31 in the base and on a pair of one
+polarity.
 
 Requirement coverage
 --------------------
