@@ -11,10 +11,11 @@ gives what the chip team needs to place, supply, clock and time the block.
 The outline, placement, pins and supply below are those of the current
 floorplan (``doc/floorplan.rst``). Every figure that a layout or sign-off run
 gives (slacks, clock arrival, IR drop, cell and chain counts) is that of the
-release 1.1 run (``runs/2026-12-25-release-1.1-third.rst``), one ``make
-signoff`` from a clean clone of commit ``28c0d29`` followed by ``signoff run
+release 1.2 run (``runs/2026-12-25-release-1.2.rst``), one ``make
+signoff`` from a clean clone of commit ``90fcf96`` followed by ``signoff run
 --release`` on each level; "the release run" below means that run, and
-figures of release 1.0 (``runs/2026-12-24-release-1.0.rst``, commit
+figures of release 1.1 (``runs/2026-12-25-release-1.1-third.rst``, commit
+``28c0d29``) and release 1.0 (``runs/2026-12-24-release-1.0.rst``, commit
 ``b550ca1``) are named as such. Its results and what stays open are given
 at the end of this page.
 
@@ -299,7 +300,8 @@ rests on the access rather than the clock would save less.
 
 The release 1.0 figures are from ``runs/2026-12-24-release-1.0.rst`` and
 those of release 1.1 from its release run; each memory's view is read from
-that run's ``power/instances.tsv``. The sixteen
+that run's ``power/instances.tsv``. Release 1.2, with its spare cells, gave
+38.5, 62.9 and 226.2 mW. The sixteen
 memory clock gates of a partition take 0.02 mW together.
 
 Clocks, modes and resets
@@ -330,7 +332,7 @@ with both clocks at 10 ns as the scan shift clocks.
 The tree balances the band's port registers and the partitions' port
 registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
 
-.. list-table:: Clock arrival in the release 1.1 run
+.. list-table:: Clock arrival in the release run
    :header-rows: 1
 
    * - figure
@@ -338,25 +340,25 @@ registers to one mean arrival, against a bar of 5% of the period (44.4 ps).
      - FF
      - source
    * - ``core_clk``, mean at the top's port registers
-     - 395.4 ps
-     - 233.0 ps
+     - 389.4 ps
+     - 227.0 ps
      - ``make flat-timing``; sign-off ``clocks``
    * - ``core_clk``, mean and latest over every register
-     - 397.5 ps, 417.0 ps
-     - 242.9 ps, 258.5 ps
+     - 394.9 ps, 411.4 ps
+     - 236.6 ps, 251.2 ps
      - ``make flat-timing``
    * - furthest port register of the top from its mean (bar 44.4 ps)
-     - 31.6 ps, before the mean
-     - 23.9 ps, before the mean
+     - 32.7 ps, before the mean
+     - 23.0 ps, before the mean
      - sign-off ``clocks``
    * - each partition copy's port registers, from the top's mean
-     - -4.7 to +9.0 ps
-     - +8.3 to +17.3 ps
+     - +1.7 to +11.5 ps
+     - +7.6 to +15.9 ps
      - ``make flat-timing``
    * - a partition's own tree, mean at its registers from its ``core_clk``
        pin
-     - slice 271.1 ps, border store 271.8 ps
-     - 164.5 ps, 164.7 ps
+     - slice 282.9 ps, border store 253.0 ps
+     - 168.9 ps, 151.0 ps
      - the partitions' sign-off
    * - ``sens_clk``, mean at its port registers
      - 110.3 ps
@@ -817,52 +819,100 @@ where one comes before its budget's minimum.
      - ``shift`` SS setup
      - ``shift`` FF hold
    * - flat timing
-     - +18.45
-     - +9.94
-     - +61.89
-     - +9.94
+     - +46.72
+     - +10.05
+     - +89.50
+     - +10.05
    * - ``ctx_slice`` sign-off
-     - +32.2
-     - +7.0
-     - +7,090.4
-     - +7.0
+     - +47.9
+     - +6.5
+     - +7,118.0
+     - +6.5
    * - ``border_store`` sign-off
-     - +176.1
-     - +7.6
-     - +7,219.6
-     - +7.6
+     - +245.3
+     - +9.0
+     - +7,254.9
+     - +9.0
    * - ``trembler_lb`` sign-off
-     - +61.2
-     - +9.9
-     - +77.5
-     - +9.9
+     - +59.4
+     - +10.1
+     - +100.9
+     - +10.1
    * - flat timing on the hand-off views
-     - +32.21
+     - +47.93
      -
      -
      -
 
 The flat timing of record counts the port delays from the register whose
 clock arrives nearest the mean over every register, the partitions'
-included, which in the release run was 397.5 ps at SS, 2.1 ps later than
+included, which in the release run was 394.9 ps at SS, 5.5 ps later than
 the mean at the top's port registers. The hand-off constraints use the
 top's own registers, as the top's sign-off does. The read-back times the
 hand-off views in ``func`` at SS only, with the hand-off's own extraction
 of each level rather than sign-off's parasitics, which the flat timing of
-record reads. The flat timing of record is worst at ``scan_out[4]`` in
-``func``, from a register of ``u_slice0``'s chain, against a reference
-register of ``u_slice2`` whose capture clock arrives at 366.2 ps with the
-early derate; the top's sign-off reads that port at +61.2 ps. The 13.8 ps
-between the two flat setup figures was not traced further (2.3 ps in
-release 1.0). The memories have a typical view only, derated by 10%, so
+record reads. In release 1.1 the flat timing of record was worst at
+``scan_out[4]`` in ``func``, 13.8 ps below the read-back, from a register of
+``u_slice0``'s chain against a reference register of ``u_slice2`` whose
+capture clock arrived at 366.2 ps with the early derate (finding F1).
+Since release 1.2 the core scan outputs have four cycles in ``func``, and
+both figures end inside the slices (+46.72 against +47.93 ps). The memories have a typical view only, derated by 10%, so
 every figure through them is an estimate.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every level's base layers carry pools of spare cells (``doc/plan.rst``,
+Spare cells): 22 pools in each slice, 12 in the border store and 21 at the
+top, each of two NAND2, NOR2 and inverters, a buffer, AOI21, OAI21, AOI22,
+OAI22, XOR2, two ``SDFHx1``, an ``ICGx1`` and an ``HB4xp67`` hold cell, and at
+the top also a ``DFFASRHQNx1`` and a ``DFFHQNx1``. Every register lies within
+30 um of a full pool (38 um in the border store). The cells are named
+``spare_<pool>_<kind>_<n>``; their inputs hang on ``TIELOx1`` (set and reset
+pins on ``TIEHIx1``) and their outputs are open. ``make spare-pools`` writes
+each routed level's pools, with every pool's centre, to
+``build/spare_pools/<level>.rpt``; they also show on the placed pictures.
+The spare cells are in the hand-off netlists and databases like any other
+cell. Spare flip-flops have their clock tied low, so they are in no clock
+tree and no scan chain, and the scan shift test counts them apart.
+
+``ID[7:0]`` is the revision code, 0x31 in the base (``doc/interface.rst``).
+Its bit *k* is driven by the tie ``revision_bit<k>`` at the top, on net
+``revision_code<k>``, with ``revision_bit<k>_other`` of the other polarity
+beside it; ``make spare-pools`` checks the pairs and the code.
+
+A metal-only change (an ECO) is made on the routed database of the level it
+changes and never changes the base: ``eco/README.rst`` describes the steps
+and ``eco/eco.mk`` holds the targets. The RTL and test change is a patch in
+``eco/<name>/`` that ``make`` applies to a copy of the sources; that copy is
+synthesized as the new reference; a router script in ``flow/eco/`` moves
+pins of spare cells from their ties to the design's nets (and, for the
+revision code, moves a bit's net to its other tie), destroys the wires of
+the touched nets and routes them again, on the metal layers only. Each ECO
+has its own sign-off configuration, ``signoff/eco_<name>.toml``, with the
+level's limits and a ``[frozen]`` table whose start is the routed base:
+``frozen`` then proves that the base layers (every cell and fill in its
+place), the ports, pins and outline are kept. The change is checked by
+``equiv`` against the patched RTL's synthesis, ``rtl``, the patched bench,
+``slack``, ``electrical``, ``routing``, ``drc`` and ``lvs``, and a changed
+slice also by the top's flat timing with its new netlist and parasitics.
+A changed partition keeps its pins and outline, so the top's layout still
+fits it, and the flat timing with the new netlist and parasitics decides
+whether the top needs a change of its own. Each change that alters function
+also sets a new revision code at the top.
+
+Two trials were made on the release 1.2 base and are not part of the
+release (``runs/2026-12-25-eco-trials.rst``): the revision code set to 0x32,
+and a change in the slice that takes a spare flip-flop and five spare gates
+of the nearest pool.
 
 Open items
 ----------
 
-Release 1.1 (``runs/2026-12-25-release-1.1-third.rst``) passed every step
-of ``make signoff`` and ``signoff run --release`` at every level, as
-release 1.0 (``runs/2026-12-24-release-1.0.rst``) did. ``signoff/pending``
+Release 1.2 (``runs/2026-12-25-release-1.2.rst``) passed every step of
+``make signoff``, and ``signoff run --release`` passed at ``border_store``;
+its runs at ``ctx_slice`` and ``trembler_lb`` had not ended when this was
+written. ``signoff/pending``
 keeps one item.
 
 The oldest item concerns a configuration that is not built.
@@ -882,16 +932,15 @@ The sign-off also leaves these limits, which are not open items:
 * ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
   the border store and 242 of 1,210 at the top;
 * the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
-* the release 1.1 layouts hold 166,941 placed cells against the
+* the release 1.2 layouts hold 169,627 placed cells against the
   specification's estimate of about 113,000, and sign-off's ``size`` check
   bounds the synthesized cells only;
-* the slice's ``rtl`` check proves 11,007 of its 11,127 registers' next
-  states and leaves the other 120 to random simulation (64 runs of 20,000
-  cycles, 0 differences), since its bounded proofs give up on the edge
-  filter's adder trees. These are result registers of the edge filter and
-  entries of the output queue behind its second half, whose next states
-  depend only on the read window's registers. In the ``--release`` run the
-  check's solver step ended without an answer on the same netlist, and 1,152
-  such points went to random simulation. ``make equiv-final-ctx_slice``, one
-  of the steps of ``make signoff``, proves the whole routed netlist of the
-  slice equal to its RTL.
+* the slice's ``rtl`` check leaves part of its compare points to random
+  simulation (20,000 cycles) rather than proof, since its bounded proofs
+  give up on the edge filter's adder trees: 120 registers in the release
+  1.1 run, and 1,151 of 34,952 points in its ``--release`` run and in the
+  release 1.2 run, where the check's solver step ended without an answer.
+  These are result registers of the edge filter and entries of the output
+  queue behind them, whose next states depend only on the read window's
+  registers. ``make equiv-final-ctx_slice``, one of the steps of ``make
+  signoff``, proves the whole routed netlist of the slice equal to its RTL.

@@ -297,8 +297,12 @@ The figures below come from three runs. Release 1.0 is the run of
 ``b550ca1``. The gating trial is the build of ``2856e02`` with this change
 and the release 1.0 flow, laid out and signed off (``slack``, ``clocks``,
 ``power``) per partition, its clock arrivals taken on the flow's extracted
-wires. Release 1.1 is the run of ``runs/2026-12-25-release-1.1.rst``, timed
-as sign-off times it, on its extracted parasitics.
+wires. The release 1.1 candidate is the run of
+``runs/2026-12-25-release-1.1.rst``, timed as sign-off times it, on its
+extracted parasitics. The clock arrivals of the release 1.1 and 1.2 runs
+(``runs/2026-12-25-release-1.1-third.rst`` and
+``runs/2026-12-25-release-1.2.rst``) are those of ``make clock-arrivals``,
+which times the memory pins beside sign-off's own flip-flop arrivals.
 
 .. list-table:: Memory paths, worst slack in ps (a dash where not measured)
    :header-rows: 1
@@ -321,7 +325,7 @@ as sign-off times it, on its extracted parasitics.
      - +495.3
      -
      -
-   * - ``ctx_slice``, release 1.1
+   * - ``ctx_slice``, release 1.1 candidate
      - +55.1
      - +169.5
      - +558.5
@@ -339,7 +343,7 @@ as sign-off times it, on its extracted parasitics.
      -
      - +209.1
      -
-   * - ``border_store``, release 1.1
+   * - ``border_store``, release 1.1 candidate
      - +276.2
      - +124.2
      - +513.1
@@ -364,11 +368,21 @@ as sign-off times it, on its extracted parasitics.
      - 290.4 (282.2 to 296.4)
      - 170.8 (163.3 to 185.9)
      - 176.1 (170.2 to 183.5)
-   * - ``ctx_slice``, release 1.1
+   * - ``ctx_slice``, release 1.1 candidate
      - 302.4 (292.6 to 311.6)
      - 253.9 (247.0 to 262.3)
      - 182.5 (170.9 to 192.5)
      - 153.1 (148.2 to 158.5)
+   * - ``ctx_slice``, release 1.1 run
+     - 271.1 (262.5 to 281.4)
+     - 224.1 (215.6 to 234.4)
+     - 164.5 (157.0 to 173.1)
+     - 133.5 (127.9 to 140.6)
+   * - ``ctx_slice``, release 1.2 run
+     - 282.9 (274.3 to 290.7)
+     - 239.7 (229.9 to 244.7)
+     - 168.9 (161.5 to 178.0)
+     - 142.6 (138.5 to 145.9)
    * - ``border_store``, release 1.0
      - 264.2 (250.0 to 280.6)
      - 263.6 (257.1 to 275.5)
@@ -379,11 +393,21 @@ as sign-off times it, on its extracted parasitics.
      - 268.9 (260.7 to 277.2)
      - 158.3 (148.4 to 166.8)
      - 158.9 (152.3 to 167.9)
-   * - ``border_store``, release 1.1
+   * - ``border_store``, release 1.1 candidate
      - 286.6 (277.9 to 302.0)
      - 243.6 (233.0 to 254.4)
      - 170.3 (159.9 to 180.0)
      - 144.1 (136.5 to 150.0)
+   * - ``border_store``, release 1.1 run
+     - 271.8 (261.9 to 285.4)
+     - 231.3 (223.6 to 235.9)
+     - 164.7 (155.2 to 175.6)
+     - 139.5 (133.9 to 143.2)
+   * - ``border_store``, release 1.2 run
+     - 253.0 (247.4 to 264.5)
+     - 214.8 (204.9 to 223.4)
+     - 151.0 (145.5 to 160.9)
+     - 130.2 (122.4 to 135.3)
 
 .. list-table:: Power on ``test=workload``, mW
    :header-rows: 1
@@ -432,7 +456,7 @@ as sign-off times it, on its extracted parasitics.
 The memory group is sign-off's macro figure, and each memory the instance's
 figure from its power report. The 16 gates of a partition take 0.02 mW.
 
-The release run (``runs/2026-12-25-release-1.1-third.rst``) has the
+The release 1.1 run (``runs/2026-12-25-release-1.1-third.rst``) has the
 partitions rebuilt after that run with the station minima and the later
 hold changes of finding P7 (``doc/design_review.rst``). Its sign-off
 endpoint slacks (each level's ``timing/func/SS`` and ``FF`` tables) give,
@@ -441,9 +465,14 @@ in ps: the memory gate enables +61.0 setup at SS and +133.7 hold at FF in the sl
 +180.8 and +21.1 in the border store; the slice's read data +568.6 at SS.
 The border store's read-queue registers are worst at SS on their plane
 select (+239.1), so their paths from the memories have at least that. The
-memory pins' clock arrivals were not measured in that run. Its power
-figures are 38.5 mW for the slice and 62.9 mW for the border store, with
-the memories at 27.9 and 55.1 mW.
+memory pins' clock arrivals were measured afterwards on its sign-off
+outputs by ``make clock-arrivals`` (table above). Its power figures are
+38.5 mW for the slice and 62.9 mW for the border store, with the memories
+at 27.9 and 55.1 mW. In the release 1.2 run the memory pins lead the
+flip-flops by 43.2 ps at SS and 26.3 ps at FF in the slice, and by 38.2
+and 20.8 ps in the border store, short of the 50 ps asked of the tree; the
+memory inputs' hold at FF is part of each level's hold slack (+6.5 and
++9.0 ps).
 
 Clocks, resets and modes
 ------------------------
@@ -577,7 +606,11 @@ kind, each pool's centre, and for each kind the register farthest from the
 nearest pool that holds it. It fails on a missing kind in a pool, a
 register beyond the level's distance, a spare input on no tie or a spare
 output on a net (unless a change has used that spare and says so). The
-placed pictures show the pools in cyan with their names.
+placed pictures show the pools in cyan with their names. The release 1.2
+run (``runs/2026-12-25-release-1.2.rst``) placed 22 pools in each slice
+(54.5 um2, 0.9% of its cell area), 12 in the border store (29.7 um2, 1.0%)
+and 21 at the top (68.0 um2, 1.6%), and the farthest registers lie 25.4,
+32.9 and 28.7 um from a full pool.
 
 Revision code
 ~~~~~~~~~~~~~
@@ -795,3 +828,20 @@ to 3), and every test passed. A row without a test says so.
        of 360 in the border store, 242 of 1,210 at the top); the sensor has
        no layout
      - the release run
+   * - spare cells at every level, every register within a stated
+       distance of a full pool (release 1.2)
+     - ``make spare-pools``
+     - 22, 12 and 21 pools; farthest register 25.4, 32.9 and 28.7 um
+       (limits 30, 38 and 30)
+     - ``runs/2026-12-25-release-1.2.rst``
+   * - revision code in ``ID[7:0]``, set by metal alone (release 1.2)
+     - ``make spare-pools`` (ties and code); the ECO trial
+       ``revision_0x32``
+     - 0x31 in the base; 0x32 after the trial, which kept the base layers
+     - ``runs/2026-12-25-release-1.2.rst``,
+       ``runs/2026-12-25-eco-trials.rst``
+   * - base ready for a metal-only change (release 1.2)
+     - the ECO trials, each with ``frozen``, ``equiv``, ``rtl``, bench,
+       ``slack``, ``electrical``, ``routing``, ``drc`` and ``lvs``
+     - see the record
+     - ``runs/2026-12-25-eco-trials.rst``

@@ -344,3 +344,25 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,318 / 15,275 / 26,394
      - as release 1.0
      - ``2026-12-25-release-1.1-third.rst``
+   * - 2026-12-25
+     - all
+     - spare pools and revision code (``3c9a029``), after three bases that failed on tie net names, a register far from a pool, the derived budgets and the scan test's spare names; make signoff: slice PASS, border store and top FAIL on record only (no --record)
+     - +47.9, +245.3, +59.4
+     - 0
+     - +6.5, +9.0, +10.1 at FF
+     - none
+     - see record
+     - 31,796 / 15,122 / 27,321
+     - 6,190.3 / 3,024.7 / 4,330.2 cell
+     - ``2026-12-25-spare-base.rst``
+   * - 2026-12-25
+     - all
+     - release 1.2 candidate ``90fcf96``, clean make signoff --record; --release PASS at the border store, the slice's and the top's runs not ended when recorded
+     - +47.9, +245.3, +59.4
+     - 0
+     - +6.5, +9.0, +10.1 at FF
+     - none
+     - see record
+     - 31,796 / 15,122 / 27,321
+     - 6,190.3 / 3,024.7 / 4,330.2 cell
+     - ``2026-12-25-release-1.2.rst``
