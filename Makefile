@@ -15,6 +15,7 @@ include tools/equiv.mk
 -include scripts/handoff.mk
 -include scripts/spare_pools.mk
 -include scripts/clock_arrivals.mk
+-include eco/eco.mk
 
 .PHONY: all synth budget early lock ci ci-signoff model bench FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
