@@ -910,8 +910,8 @@ Open items
 ----------
 
 Release 1.2 (``runs/2026-12-25-release-1.2.rst``) passed every step of
-``make signoff``, and ``signoff run --release`` passed at ``border_store``;
-its runs at ``ctx_slice`` and ``trembler_lb`` had not ended when this was
+``make signoff``, and ``signoff run --release`` passed at ``ctx_slice`` and
+``border_store``; its run at ``trembler_lb`` had not ended when this was
 written. ``signoff/pending``
 keeps one item.
 

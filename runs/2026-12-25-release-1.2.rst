@@ -11,11 +11,18 @@ of the working checkout's base, so the figures of that record hold here.
 ``make signoff``
 ----------------
 
-The run had not ended when this was written. SIGNOFF PASS at both
-partitions::
+Every step passed, in 181 minutes (10,855 s), slowed by the
+``--release`` runs and an ECO trial's sign-off that ran beside it::
 
     SIGNOFF PASS border_store: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ctx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS trembler_lb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    handoff: 14 passed, 0 failed
+    flat: trembler_lb func slow setup 46.72 hold 30.13 failures 0 PASS in 26 s
+    flat: trembler_lb func fast setup 219.30 hold 10.05 failures 0 PASS in 25 s
+    flat: trembler_lb shift slow setup 89.50 hold 30.13 failures 0 PASS in 29 s
+    flat: trembler_lb shift fast setup 413.35 hold 10.05 failures 0 PASS in 24 s
+    make signoff: every step passed
 
 The pool report (``make spare-pools``)::
 
@@ -28,13 +35,23 @@ flip-flops at the top, the chain counts of release 1.1), with 242 spare
 flip-flops left out of the chains; so did the floorplan check, the bump
 feed points, ``make equiv-final-ctx_slice`` (the routed slice equal to its
 RTL, every register proved) and the hand-off views (14 of 14).
-``runs/signoff.csv`` holds this run's figures.
+``runs/signoff.csv`` holds this run's figures, and ``runs/`` its routed
+pictures; the placed pictures, with the pools marked, come from the working
+checkout's identical layouts.
 
 ``signoff run --release``
 -------------------------
 
 ``border_store``: SIGNOFF PASS, 29 passed, at four jobs beside the ``make
-signoff`` run. ``ctx_slice`` and ``trembler_lb``: not ended when this was written.
+signoff`` run. ``ctx_slice``: SIGNOFF PASS, 29 passed, at three jobs beside
+it::
+
+    SIGNOFF PASS border_store: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ctx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``trembler_lb`` started at six jobs at 22:29, beside the top's run of
+``make signoff`` and an ECO trial's sign-off, and had not ended when this
+was written.
 
 Figures
 -------
