@@ -26,9 +26,23 @@ routed the two nets again::
 (expected 0x32)``, each bit's single load on the tie that now drives it.
 The patch sets ``VALUE`` to 8'h32 and the bench's expected ``ID``.
 
-Its sign-off (``signoff run signoff/eco_revision_0x32.toml --only
-frozen,equiv,rtl,bench,slack,electrical,routing,drc,lvs``, at four jobs)
-had not ended when this was written.
+``signoff run signoff/eco_revision_0x32.toml --only
+frozen,equiv,rtl,bench,slack,electrical,routing,drc,lvs`` (four jobs,
+beside the release run): every check passed (SIGNOFF PARTIAL, as ``--only``
+leaves the rest out)::
+
+    frozen      base_layers 0 changes, ports 0, pins 0, outline 0, V7 to M9 0 changes
+    figures     cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 2
+    bench equiv rtl routing drc lvs slack electrical: pass
+    setup +59.4 ps at SS, hold +10.1 ps at FF (as the base)
+
+The bench ran with the patched model, which expects ``ID`` = 0x544C_4232.
+``base_layers`` reads no change, yet the figures count two cells added and
+two removed: these are most likely the four ties whose outputs changed
+sides, since a tie with its output open drives nothing in the netlist, but
+that was not traced. The configuration's goals of no cell added or removed
+are judged only in a whole run, which was not run; as counted here they
+would fail.
 
 Slice change: rows cut short by a frame start
 ---------------------------------------------

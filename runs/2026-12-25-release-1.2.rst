@@ -50,8 +50,18 @@ it::
     SIGNOFF PASS ctx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``trembler_lb`` started at six jobs at 22:29, beside the top's run of
-``make signoff`` and an ECO trial's sign-off, and had not ended when this
-was written.
+``make signoff`` and an ECO trial's sign-off. By 23:57 it had passed 26
+checks (``lock``, ``size``, ``structure``, ``design``, ``placement``,
+``crossings``, ``grid``, ``equiv``, ``rtl``, ``bench``, ``coverage``,
+``parasitics``, ``electrical``, ``slack``, ``corners``, ``routing``,
+``macros``, ``power``, ``gatesim``, ``ir``, ``lvs``, ``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``mutants``), and ``drc`` had run
+37 of its 242 windows at about two a minute. It was stopped then, since it
+could not end within the session, and it wrote no verdict. The top's
+release bar is therefore not shown: the top's ``make signoff`` run of the
+same layout passed every check, ``drc`` included, but ``--release`` must be
+run again at the top, alone (about 90 minutes at 14 jobs), before 1.2 is
+released at every level.
 
 Figures
 -------
