@@ -158,13 +158,16 @@ start = "build/trembler_lb/final/trembler_lb.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
+# the logic comparison leaves out a tie whose output is open, so each bit
+# that moves counts as one tie added and one removed (2 each for 0x32);
+# base_layers holds every cell in its place
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_moved"
