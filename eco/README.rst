@@ -49,9 +49,10 @@ level's own, with the same locked limits, and adds ``[frozen]``: the base
 cells and fill, ports, pins and outline stay, and so do the layers above the
 level's top routing layer. M1 is not held, because each new via onto a
 cell's pin counts there. The configuration's goals (cells added, removed
-and moved, nets rerouted) are judged in a whole run. ``make eco-trials`` builds and signs
-off every ECO, one sign-off at a time, and times the top flat with the
-changed slice (``flat-timing-eco-slice_cut_row``). The trials are not part
+and moved, nets rerouted) are judged in a whole run. ``make eco-trials``
+builds and signs off every ECO, one sign-off at a time, and times the top
+flat with the changed slice (``flat-timing-eco-slice_cut_row``, with the
+other levels' runs from ``ECO_BASE_RUNS``, by default ``build/signoff``). The trials are not part
 of a release, and ``make signoff`` runs none of them.
 
 Trials
