@@ -911,11 +911,9 @@ Open items
 
 Release 1.2 (``runs/2026-12-25-release-1.2.rst``) passed every step of
 ``make signoff``, and ``signoff run --release`` passed at ``ctx_slice`` and
-``border_store``. At ``trembler_lb`` the ``--release`` run was stopped
-unfinished, with 26 checks passed and ``drc`` at 37 of 242 windows; the
-top's ``make signoff`` run of the same layout passed every check, ``drc``
-included. ``signoff/pending``
-keeps one item.
+``border_store``; at ``trembler_lb`` a first ``--release`` run was stopped
+unfinished, and a second one on the same build passed all 30 checks.
+``signoff/pending`` keeps one item.
 
 The oldest item concerns a configuration that is not built.
 

@@ -57,11 +57,24 @@ checks (``lock``, ``size``, ``structure``, ``design``, ``placement``,
 ``macros``, ``power``, ``gatesim``, ``ir``, ``lvs``, ``clocks``,
 ``exceptions``, ``constrained``, ``sdc``, ``mutants``), and ``drc`` had run
 37 of its 242 windows at about two a minute. It was stopped then, since it
-could not end within the session, and it wrote no verdict. The top's
-release bar is therefore not shown: the top's ``make signoff`` run of the
-same layout passed every check, ``drc`` included, but ``--release`` must be
-run again at the top, alone (about 90 minutes at 14 jobs), before 1.2 is
-released at every level.
+could not end within the session, and it wrote no verdict.
+
+On 2026-12-26 it ran again on the same clone and build, at 14 jobs, from
+00:31 to 01:58 (1 h 27 min; a routing trial of the working checkout at four
+threads ran beside it for 40 minutes), and passed every check, ``drc`` in
+5,181 s::
+
+    PASS  lvs          7 of 7 items passed, 2949 s
+    PASS  drc          3 of 3 items passed, 5181 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS trembler_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the top's ``make signoff`` run (cell area
+4,330.2 um2, setup +59.4 ps, hold +10.1 ps, 226.2 mW, 27,321 placed cells),
+and ``runs/signoff.csv`` was left unchanged by it. Release 1.2 has passed
+``--release`` at every level.
 
 Figures
 -------
@@ -152,6 +165,8 @@ border store, 242 of 1,210 at the top), as in every run. The slice's own
 ``rtl`` check left 1,151 of its 34,952 compare points (the edge filter's
 results and the output queue entries behind them) to 20,000 random cycles
 rather than proof, as in release 1.1's ``--release`` run; ``make
-equiv-final-ctx_slice`` proved the whole routed slice equal to its RTL. The growth of
-the top's hold buffers on input ports (616 to 929) was counted and not
-traced.
+equiv-final-ctx_slice`` proved the whole routed slice equal to its RTL. The
+growth of the top's hold buffers on input ports (616 to 929) was traced
+after the release: engine
+0's write station was clocked 39 ps after its target, since every tap
+early enough for it lay 123 um from its gate, past the clock slew limit.

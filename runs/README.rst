@@ -357,7 +357,7 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - ``2026-12-25-spare-base.rst``
    * - 2026-12-25
      - all
-     - release 1.2 candidate ``90fcf96``, clean make signoff --record; make signoff: every step passed (SIGNOFF PASS at all three levels, flat timing, scan, floorplan, spare pools, slice equivalence, bumps, hand-off, clock arrivals); --release PASS at the slice and the border store; the top's --release stopped unfinished (26 checks passed, drc at 37 of 242 windows)
+     - release 1.2 candidate ``90fcf96``, clean make signoff --record; make signoff: every step passed (SIGNOFF PASS at all three levels, flat timing, scan, floorplan, spare pools, slice equivalence, bumps, hand-off, clock arrivals); --release PASS at the slice and the border store; the top's --release, stopped unfinished that night, run again on 2026-12-26 alone on the same build: SIGNOFF PASS, 30 passed
      - +47.9, +245.3, +59.4
      - 0
      - +6.5, +9.0, +10.1 at FF
