@@ -374,14 +374,22 @@ earliest register comes about 30 ps before the mean at SS and the hold of
 the zero minimum input delay is met with one hold cell a port in place of
 two or three buffers (``runs/2026-12-25-top-port-hold.rst``). Where no
 tap comes within 2.5 ps of that aim, a delay cell beside the gate follows
-the buffer (``runs/2026-12-25-early-clock-delay.rst``); in the release
-run the filter request station and engine 0's write station have one.
-Their registers are the top's earliest: 31.6 ps before the mean at SS.
-The mean moves with them, 22 ps later at SS than in release 1.0.
+the buffer (``runs/2026-12-25-early-clock-delay.rst``). In the release run
+no station has one, and eight of the nine gates landed within about 5 ps of
+their aim in the tree stage's estimate, their registers 20.3 to 32.7 ps
+before the mean at SS in sign-off. Engine
+0's write station did not: every tap early enough for it lay 123 um from
+its gate, where the wire took the gate's clock slew past the 60 ps limit,
+so its gate took a late tap, and its 422 registers came 2.0 to 11.1 ps
+after the mean at SS. The top's hold repair then padded their inputs with
+about 500 buffers, 929 on input ports in all against 616 in release 1.1
+(``runs/2026-12-25-release-1.2.rst``). The mean moves with the early
+registers: 389.4 ps at SS in the release run, 395.4 ps in release 1.1's.
 
-In the release run the engine stations' input registers keep 244.8 ps of
-setup slack at SS and the filter request station's 146.2 ps (sign-off
-``slack``). The output budgets are unchanged and count from the new mean.
+In the release run the engine stations' input registers keep 212.5 ps of
+setup slack at SS and the filter request station's 160.0 ps (sign-off
+``slack``, timing facts of ``func`` at SS). The output budgets are unchanged
+and count from the new mean.
 
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. While ``core_rst_n`` is asserted every
