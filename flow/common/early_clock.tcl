@@ -21,6 +21,19 @@
 # series, beside the gate, behind the buffer at the earliest tap that came
 # too early; the tree still sees the one input pin of the buffer, and the
 # delay cell drives only the gate.
+#
+# A buffer at a tap's driver drives the whole way to its gate. In release
+# 1.2's top the taps early enough for engine 0's write station lay 123 um
+# from its gate: the wire took the gate's clock slew to 77 ps and more, over
+# the limit, so the station took a late tap, 39 ps after its target, and
+# the top's hold repair padded its 422 input registers with about 500
+# buffers. Moving the buffer towards the gate put the long wire on the tap
+# net instead, whose other loads then came up to 24 ps later. Where a tap's
+# driver lies farther than EARLY_CLOCK_REACH um from the gate, the buffer
+# stays at the driver and a repeater from EARLY_CLOCK_REPEATERS goes half
+# way to the gate, in the delay cell's place. The gate's, the buffer's and
+# the repeater's clock slew stay within the limit, and only a choice that
+# does so counts as early enough.
 set block [ord::get_db_block]
 set offset $::env(EARLY_CLOCK_OFFSET)
 set masters $::env(EARLY_CLOCK_BUFFERS)
@@ -30,6 +43,13 @@ if { [info exists ::env(EARLY_CLOCK_DELAYS)] } {
 }
 set tolerance 2.5
 set max_slew 60
+set ::reach $::env(EARLY_CLOCK_REACH)
+set repeaters $::env(EARLY_CLOCK_REPEATERS)
+# gates whose every candidate goes into the log
+set trace -
+if { [info exists ::env(EARLY_CLOCK_TRACE)] } {
+  set trace $::env(EARLY_CLOCK_TRACE)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -92,9 +112,17 @@ proc tap { buffer net driver master } {
   estimate_parasitics -placement
 }
 
+# the tap's driver lies farther than the reach from the gate
+proc far { driver gate } {
+  lassign [$driver getLocation] x y
+  lassign [$gate getLocation] gx gy
+  expr { abs($x - $gx) + abs($y - $gy) > $::reach * [[ord::get_db_tech] getDbUnitsPerMicron] }
+}
+
 # a delay cell between a gate's buffer and its clock pin, placed at the
-# gate; an empty master takes it out again
-proc delay_cell { gate master } {
+# gate, or a repeater there placed half way from the buffer to the gate; an
+# empty master takes it out again
+proc delay_cell { gate master {place gate} } {
   lassign $gate name buffer size spread sample taps count
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -119,9 +147,15 @@ proc delay_cell { gate master } {
     [$cell findITerm Y] connect $net
     $clock_pin disconnect
     $clock_pin connect $net
-    $cell setLocation {*}[$inst getLocation]
     $cell setPlacementStatus PLACED
   }
+  lassign [$inst getLocation] x y
+  if { $place eq "middle" } {
+    lassign [$buffer getLocation] bx by
+    set x [expr { ($x + $bx) / 2 }]
+    set y [expr { ($y + $by) / 2 }]
+  }
+  $cell setLocation $x $y
   replace_cell [get_cells early_clkdly_$count] [get_lib_cells */$master]
   estimate_parasitics -placement
 }
@@ -173,7 +207,7 @@ foreach pattern $::env(EARLY_CLOCK_GATES) {
     $clock_pin disconnect
     $clock_pin connect $branch
 
-    lappend gates [list $name $buffer [llength $flops] $spread $sample $taps $count]
+    lappend gates [list $name $buffer [llength $flops] $spread $sample $taps $count $inst]
     incr moved [llength $flops]
     set moved_sum [expr { $moved_sum + [llength $flops] * ($group + $offset - $spread) }]
   }
@@ -189,7 +223,7 @@ utl::info FLW 980 [format "early clock: mean %.1f ps over %d registers, %d behin
 # the second round corrects for the load that the taps put on the tree
 for { set round 1 } { $round <= 2 } { incr round } {
   foreach gate $gates {
-    lassign $gate name buffer size spread sample taps
+    lassign $gate name buffer size spread sample taps count inst
     set target [expr { $target_mean - $offset + $spread }]
     if { $round > 1 && abs([mean_arrival $sample slow] - $target) <= $tolerance } {
       continue
@@ -203,27 +237,46 @@ for { set round 1 } { $round <= 2 } { incr round } {
     foreach candidate $taps {
       lassign $candidate net driver
       set early 0
+      set options [list {}]
+      if { [far $driver $inst] } {
+        lappend options {*}$repeaters
+      }
       foreach master $masters {
         tap $buffer $net $driver $master
-        set slow [mean_arrival $sample slow]
-        if { $slow < $target - $tolerance } {
-          set early 1
-        }
-        if { [get_property [get_pins $name/CLK] slew_max] > $max_slew } {
-          continue
-        }
-        set fast [mean_arrival $sample fast]
-        set choice [list $net $driver $master $slow $fast {}]
-        if { $slow < $target - $tolerance && ($too_early eq {} || $slow > [lindex $too_early 3]) } {
-          set too_early $choice
-        }
-        if { $nearest eq {} || abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
-          set nearest $choice
-        }
-        if { abs($slow - $target) <= $tolerance && ($best eq {} || $fast < [lindex $best 4]) } {
-          set best $choice
+        foreach repeater $options {
+          delay_cell $gate $repeater middle
+          set slow [mean_arrival $sample slow]
+          set slews [list [get_property [get_pins $name/CLK] slew_max] \
+            [get_property [get_pins [$buffer getName]/A] slew_max]]
+          if { $repeater ne "" } {
+            lappend slews [get_property [get_pins early_clkdly_$count/A] slew_max]
+          }
+          if { [string match $trace $name] } {
+            utl::info FLW 976 [format "early clock trace: %s round %d, %s %s%s, %.1f ps, slews %s" $name $round \
+              [$net getName] $master [expr { $repeater eq "" ? "" : " and repeater $repeater" }] $slow \
+              [join [lmap value $slews { format %.1f $value }] " "]]
+          }
+          if { [tcl::mathfunc::max {*}$slews] > $max_slew } {
+            continue
+          }
+          if { $slow < $target - $tolerance } {
+            set early 1
+          }
+          set fast [mean_arrival $sample fast]
+          set choice [list $net $driver $master $slow $fast $repeater middle]
+          if { $repeater eq "" && $slow < $target - $tolerance
+               && ($too_early eq {} || $slow > [lindex $too_early 3]) } {
+            set too_early $choice
+          }
+          if { $nearest eq {} || abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
+            set nearest $choice
+          }
+          if { abs($slow - $target) <= $tolerance && ($best eq {} || $fast < [lindex $best 4]) } {
+            set best $choice
+          }
         }
       }
+      delay_cell $gate ""
       # one tap past the first that can come early enough
       if { $early && [incr early_taps] == 2 } {
         break
@@ -239,7 +292,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
           continue
         }
         set fast [mean_arrival $sample fast]
-        set choice [list $net $driver $master $slow $fast $delay]
+        set choice [list $net $driver $master $slow $fast $delay gate]
         if { abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
           set nearest $choice
         }
@@ -252,11 +305,15 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { $best eq {} } {
       set best $nearest
     }
-    lassign $best net driver master slow fast delay
+    if { $best eq {} } {
+      utl::error FLW 977 "early clock: no tap of $name keeps the clock slew within $max_slew ps"
+    }
+    lassign $best net driver master slow fast delay place
     tap $buffer $net $driver $master
-    delay_cell $gate $delay
+    delay_cell $gate $delay $place
     utl::info FLW 981 [format "early clock: %s, %d registers, from %s by %s%s, %.1f ps (fast %.1f), target %.1f" \
-      $name $size [$net getName] $master [expr { $delay eq "" ? "" : " and $delay" }] $slow $fast $target]
+      $name $size [$net getName] $master \
+      [expr { $delay eq "" ? "" : ($place eq "middle" ? " and repeater $delay" : " and $delay") }] $slow $fast $target]
   }
   set target_mean [mean_arrival $registers slow]
 }
