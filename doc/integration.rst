@@ -378,7 +378,7 @@ the buffer (``runs/2026-12-25-early-clock-delay.rst``). In the release run
 no station has one, and eight of the nine gates landed within about 5 ps of
 their aim in the tree stage's estimate, their registers 20.3 to 32.7 ps
 before the mean at SS in sign-off. Engine
-0's write station did not: every tap early enough for it lay 123 um from
+0's write station did not: every tap early enough for it lay 142 um from
 its gate, where the wire took the gate's clock slew past the 60 ps limit,
 so its gate took a late tap, and its 422 registers came 2.0 to 11.1 ps
 after the mean at SS. The top's hold repair then padded their inputs with

@@ -167,6 +167,6 @@ results and the output queue entries behind them) to 20,000 random cycles
 rather than proof, as in release 1.1's ``--release`` run; ``make
 equiv-final-ctx_slice`` proved the whole routed slice equal to its RTL. The
 growth of the top's hold buffers on input ports (616 to 929) was traced
-after the release: engine
+after the release (``runs/2026-12-26-early-clock-repeater.rst``): engine
 0's write station was clocked 39 ps after its target, since every tap
-early enough for it lay 123 um from its gate, past the clock slew limit.
+early enough for it lay 142 um from its gate, past the clock slew limit.

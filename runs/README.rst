@@ -366,3 +366,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,796 / 15,122 / 27,321
      - 6,190.3 / 3,024.7 / 4,330.2 cell
      - ``2026-12-25-release-1.2.rst``
+   * - 2026-12-26
+     - ``trembler_lb``
+     - early input clocks with a repeater half way to a far tap (``294b4fd``), after a first attempt that moved the buffer towards the gate and was stopped at the tree stage; routed, sign-off 29 passed and ``levels`` failed on a stale border store report, then passed alone after both partitions passed again; flat timing, scan, floorplan, spare pools, bumps, hand-off passed; not released
+     - +50.7
+     - 0
+     - +10.2 at FF
+     - none
+     - see record
+     - 26,606
+     - 4,276.2 cell
+     - ``2026-12-26-early-clock-repeater.rst``

@@ -61,9 +61,9 @@ export EARLY_CLOCK_TCL = $(FLOW_SCRIPTS)/early_clock.tcl
 export EARLY_CLOCK_GATES = g_engine*.u_wbeat_station.u_data_gate.u_icg g_engine*.u_rreq_station.u_data_gate.u_icg \
   u_flt_req_station.u_data_gate.u_icg
 export EARLY_CLOCK_OFFSET = 30
-# a tap whose driver lies farther from the gate (um) is also tried with a
-# repeater half way; release 1.1's engine 0 write station was clocked from
-# a tap 41 um away within the slew limit
+# a tap whose driver lies farther from the gate (um, along x and y) is also
+# tried with a repeater half way; release 1.1's engine 0 write station was
+# clocked without one from a tap 60 um away, within the slew limit
 export EARLY_CLOCK_REACH = 40
 export EARLY_CLOCK_REPEATERS = $(foreach vt,L R,$(foreach size,4 8 12f,BUFx$(size)_ASAP7_75t_$(vt)))
 export EARLY_CLOCK_BUFFERS = $(foreach vt,L R,$(foreach size,2 4 8 12f,BUFx$(size)_ASAP7_75t_$(vt)))
