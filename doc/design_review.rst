@@ -700,3 +700,37 @@ that review's findings. The release 1.2 run closes all eight.
      - ``doc/interface.rst`` says that the code tells apart the metal
        revisions of one set of base layers.
      - ``doc/interface.rst`` (Register map)
+
+Findings of the release 1.2 run
+-------------------------------
+
+G1 came from tracing the release 1.2 run's hold buffers after the release
+(``runs/2026-12-26-early-clock-repeater.rst``). Its fix is in the working
+checkout and not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - low
+     - The top's input-port hold buffers rose from 616 (release 1.1) to
+       929, at engine 0's write station: its 422 registers were clocked
+       2 to 11 ps after the mean at SS, 39 ps after the early clock's
+       target, because every tap early enough for its gate lay 142 um away
+       and left the gate's clock pin over the 60 ps slew limit. The top
+       still met its area goal, by 19.8 um2.
+     - A tap farther than 40 um from the gate is also tried with the
+       buffer at the tap's driver and a repeater half way to the gate, all
+       three clock slews within 60 ps. Moving the buffer itself towards the
+       gate was tried first and loaded shared tap nets, which moved the
+       mean by about 24 ps between rounds.
+     - the working checkout's top at ``294b4fd``: 265 hold buffers, all
+       stations 17 to 39 ps before the mean at SS, sign-off and flat timing
+       passed (``runs/2026-12-26-early-clock-repeater.rst``); no release
+       run yet
