@@ -728,8 +728,8 @@ checkout and not released.
      - A tap farther than 40 um from the gate is also tried with the
        buffer at the tap's driver and a repeater half way to the gate, all
        three clock slews within 60 ps. Moving the buffer itself towards the
-       gate was tried first and loaded shared tap nets, which moved the
-       mean by about 24 ps between rounds.
+       gate was tried first and loaded shared tap nets, which made the
+       mean 28 ps later than with the repeaters.
      - the working checkout's top at ``294b4fd``: 265 hold buffers, all
        stations 17 to 39 ps before the mean at SS, sign-off and flat timing
        passed (``runs/2026-12-26-early-clock-repeater.rst``); no release

@@ -47,7 +47,7 @@ and landed 3 ps before it. In release 1.2's tree that net's driver lies at
 (157.9, 26.7) um, 142 um from the gate at (34.5, 7.6) um along x and y; in
 release 1.1 it lay at (73.7, 26.2), 60 um from the gate.
 A trace of every candidate (``EARLY_CLOCK_TRACE``) showed that each tap
-early enough for the gate left its clock pin at 77 to 210 ps of slew at SS
+early enough for the gate left its clock pin at 75 to 211 ps of slew at SS
 with the buffer at the tap's driver, over the script's 60 ps limit, so the
 nearest choice within the limit was the late tap.
 
@@ -59,10 +59,11 @@ the tap's driver, with the buffer's input slew limited to 60 ps as well.
 In the first round engine 0's write station took ``clknet_4_0_0_core_clk``
 half way, 396.5 ps for a target of 389.0. But the long wires then hung on
 shared tap nets three and four levels up, and the other registers under
-them came later: the mean rose by about 24 ps between the rounds, the
-second round's taps all read 40 to 50 ps later than in the first, and
-engine 0's write station fell back to the late tap, 475.3 ps for a target
-of 423.5. The run was stopped after the tree stage and the change taken
+them came later: the mean after the first round, from which the second
+round's targets follow, came out 28 ps later than with the repeaters below
+(this gate's second target 423.5 ps against 395.3), the same choices read
+10 to 50 ps later in the second round than in the first, and engine 0's
+write station fell back to the late tap, 475.3 ps. The run was stopped after the tree stage and the change taken
 out.
 
 Second attempt: a repeater half way

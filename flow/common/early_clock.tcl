@@ -24,16 +24,16 @@
 #
 # A buffer at a tap's driver drives the whole way to its gate. In release
 # 1.2's top the taps early enough for engine 0's write station lay 142 um
-# from its gate: the wire took the gate's clock slew to 77 ps and more, over
-# the limit, so the station took a late tap, 39 ps after its target, and
-# the top's hold repair padded its 422 input registers with about 500
+# from its gate: the wire took the gate's clock slew to 75 ps and more,
+# over the limit, so the station took a late tap, 39 ps after its target,
+# and the top's hold repair padded its 422 input registers with about 500
 # buffers. Moving the buffer towards the gate put the long wire on the tap
-# net instead, whose other loads then came up to 24 ps later. Where a tap's
-# driver lies farther than EARLY_CLOCK_REACH um from the gate (along x and
-# y), it is also tried with the buffer at the driver and a repeater from
-# EARLY_CLOCK_REPEATERS half way to the gate, in the delay cell's place. The gate's, the buffer's and
-# the repeater's clock slew stay within the limit, and only a choice that
-# does so counts as early enough.
+# net instead, whose other loads then came later, the mean by 28 ps. Where
+# a tap's driver lies farther than EARLY_CLOCK_REACH um from the gate
+# (along x and y), it is also tried with the buffer at the driver and a
+# repeater from EARLY_CLOCK_REPEATERS half way to the gate, in the delay
+# cell's place. The gate's, the buffer's and the repeater's clock slew stay
+# within the limit, and only a choice that does so counts as early enough.
 set block [ord::get_db_block]
 set offset $::env(EARLY_CLOCK_OFFSET)
 set masters $::env(EARLY_CLOCK_BUFFERS)
