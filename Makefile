@@ -124,7 +124,7 @@ whole-route-trembler_lb: $(addprefix whole-route-,$(PARTITIONS))
 whole-signoff-trembler_lb: whole-route-trembler_lb $(addprefix whole-signoff-,$(PARTITIONS))
 	@$(call signoff_step,signoff-trembler_lb SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS))
 whole-checks: whole-route-trembler_lb
-	@for step in $(addprefix scan-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) equiv-final-ctx_slice spare-pools check-bump-sources handoff; do \
+	@for step in $(addprefix scan-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-routed-,$(LEVELS)) equiv-final-ctx_slice spare-pools check-bump-sources handoff; do \
 	  $(call signoff_step,$$step); \
 	done
 whole-flat-timing: whole-signoff-trembler_lb

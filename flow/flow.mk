@@ -210,9 +210,13 @@ clean-flow-$(1):
 	rm -rf $(call flow_work,$(1)) $(call flow_stamps,$(1)) build/$(1)/place build/$(1)/grt build/$(1)/final \
 	  build/$(1)/abstract
 
-.PHONY: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1) check-routed-$(1)
 check-floorplan-$(1): $(call flow_results,$(1))/3_6_place_repair_timing.def
 	python3 scripts/check_floorplan.py $(1)
+
+# no signal wire below the level's lowest routing layer in the routed DEF
+check-routed-$(1): build/$(1)/final/$(1).gds
+	python3 scripts/check_routed_layers.py $(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval flow_scripts_$(level) := $(call flow_level_scripts,$(level))))

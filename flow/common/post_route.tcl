@@ -19,7 +19,7 @@ if { [env_var_exists_and_non_empty HOLD_REPAIR_ARGS] } {
 }
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -hold_args $hold_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 if { [env_var_exists_and_non_empty HOLD_REPAIR_ARGS] } {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
