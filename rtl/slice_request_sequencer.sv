@@ -251,7 +251,7 @@ module slice_request_sequencer
 
   assign active_go = active_valid && reserve_free && !lane_busy;
   assign alone_go = !active_valid && pending_valid && reserve_free && !lane_busy;
-  assign head_go = !active_valid && head_ready && !lane_busy && (!pending_valid || reserve_free);
+  assign head_go = !active_valid && head_ready && (!pending_valid || (reserve_free && !lane_busy));
   assign form_go = active_go || alone_go;
   assign slot_go = active_go || head_go;
 
@@ -342,24 +342,14 @@ module slice_request_sequencer
     end
   end
 
-  // with 8 lanes a filtered request issues at most every other cycle
+  // with 8 lanes the filter takes a filtered beat's window in two halves, so the
+  // next beat is formed two cycles after it; a slot that forms no beat is free
   if (LANES < 16) begin : g_half_rate
-    logic active_filtered;
-    logic slot_filtered;
-
-    always_ff @(posedge clk) begin
-      if (head_go) begin
-        active_filtered <= head.strength != 2'd0;
-      end
-    end
-
-    assign slot_filtered = active_valid ? active_filtered : head.strength != 2'd0;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lane_busy <= 1'b0;
       end else begin
-        lane_busy <= (slot_go && slot_filtered) || (form_go && pending_strength != 2'd0);
+        lane_busy <= form_go && pending_strength != 2'd0;
       end
     end
   end else begin : g_full_rate
