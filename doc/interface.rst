@@ -19,7 +19,9 @@ in the same cycle. A read beat channel's valid never waits for its ready. A
 request channel's ready falls when the queues behind it are full, and those
 queues drain only while the read beats are taken, so an engine or the filter
 must keep taking read beats while it has requests or write beats waiting (see
-`Ordering on an engine port`_ and `Filter requests`_).
+`Ordering on an engine port`_ and `Filter requests`_). A read beat channel may
+stall for any finite time, provided the end of the stall never waits for the
+block to accept a request or write beat.
 
 ``sens_clk`` (50 MHz) runs the sensor and the sensor side of its interface.
 The register port is asynchronous to both clocks. ``test_mode`` and
@@ -396,9 +398,10 @@ Superblock rows
 ~~~~~~~~~~~~~~~
 
 Each slice counts the write beats it accepts. A superblock row of tile column
-*k* ends with the acceptance of its *B*\ :sub:`k`-th write beat, where
-*B*\ :sub:`k` is the number of beats per row of that tile (register
-``ROWS<k>``), and the next write beat belongs to the next superblock row.
+*k* begins with the acceptance of its first write beat and ends with the
+acceptance of its *B*\ :sub:`k`-th, where *B*\ :sub:`k` is the number of
+beats per row of that tile (register ``ROWS<k>``), and the next write beat
+belongs to the next superblock row.
 Within a superblock row the write beats go from left to right, so a column
 group is never written in a row before the group to its left. The boundary
 rule compares the rows of two groups, so it holds for start columns inside the
@@ -406,7 +409,8 @@ tile's width (*s* < 4\ *B*\ :sub:`k`); at a start column beyond it the
 above-left sample of a boundary column is undefined. Each
 column records the row of the write beat that last wrote it, and this decides
 the above-left rule at boundary columns. The count restarts at 0 after a frame start (``CONTROL.frame_start``)
-and after a core reset. Every superblock row must write every beat of its tile
+and after a core reset. After either, every column counts as last written in
+the row before row 0. Every superblock row must write every beat of its tile
 width exactly once. A slice whose *B*\ :sub:`k` is 0 never ends a row.
 ``CONTROL.frame_start`` must be written only while no engine transfer is
 accepted and not yet completed.
@@ -461,8 +465,11 @@ holds them until it sees ``reg_ack`` high. The block performs the access,
 drives ``reg_rdata`` and then raises ``reg_ack``. The host lowers ``reg_req``,
 and the block then lowers ``reg_ack``. The host starts the next access only
 after ``reg_ack`` is low. ``reg_ack`` rises at most 5 ``core_clk`` cycles after
-``reg_req`` rises, and falls at most 5 cycles after it falls. ``reg_rdata``
-is 0 outside a read and holds its value while ``reg_ack`` is high.
+``reg_req`` rises, and falls at most 5 cycles after it falls. Where ``reg_req``
+rises before the first ``core_clk`` edge after ``core_rst_n`` rises, ``reg_ack``
+rises at most 6 cycles after ``core_rst_n`` rises. ``reg_rdata`` is 0 outside
+a read and holds its value while ``reg_ack`` is high. While ``core_rst_n`` is
+asserted, ``reg_rdata`` is 0 from the first ``core_clk`` edge on.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -495,7 +502,8 @@ is 0 outside a read and holds its value while ``reg_ack`` is high.
      - read, write 1 to clear bit 3
      - 0 busy; 1 result valid; 2 alarm (the level at ``sens_alarm``); 3 alarm
        seen since last cleared
-     - 0
+     - 0, but bit 2 follows ``sens_alarm``, and bit 3 is set within 5 cycles
+       after ``core_rst_n`` rises while ``sens_alarm`` is high
    * - 0x10
      - ``RESULT``
      - read
@@ -505,7 +513,8 @@ is 0 outside a read and holds its value while ``reg_ack`` is high.
      - ``ROWS<k>``
      - read
      - 15:0 superblock rows completed by slice *k* since the frame start;
-       22:16 beats per row *B*\ :sub:`k`
+       22:16 beats per row *B*\ :sub:`k` of the row in progress, or, between
+       rows, of the next row
      - 0; *B*\ :sub:`k` from ``FRAME``
    * - 0x24
      - ``FILTER``
@@ -526,10 +535,11 @@ revisions of one set of base layers; a new base starts again at 0x31, and
 releases before 1.2, whose ``ID`` read the same value, had no spare cells.
 
 Other addresses read as 0 and ignore writes. A write to ``FRAME`` takes effect
-for rows that begin after it. A frame width of 0 is stored as 1, and one over
-1,024 as 1,024. A new width is written together with a frame start, before
-the frame's first row, because the above-left rule at boundary columns holds
-only for rows of one frame.
+for rows that begin at or after the second ``core_clk`` edge after its
+``reg_ack`` rises. A frame width of 0 is stored as 1, and one over 1,024 as
+1,024. A new width is written together with a frame start, before the frame's
+first row, because the above-left rule at boundary columns holds only among
+the rows since the last frame start.
 
 The tiles follow AV1's uniform tile spacing with four tile columns. With *F*
 the frame width in columns and *W* = 16 or 32 columns per superblock,
@@ -554,9 +564,13 @@ raises a new request only when that copy, the result level and its own
 request are all low, so a request withdrawn by a core reset is seen as
 withdrawn on the sensor side before the next one starts. When the
 result arrives, ``RESULT`` is loaded and result valid rises. Busy falls once the
-handshake has returned to idle. A write while busy is ignored. A measurement
-takes at most 12 ``sens_clk`` cycles plus 8 ``core_clk`` cycles beyond the
-sensor's own conversion time.
+handshake has returned to idle. A write while busy is ignored. A measurement,
+from the write of ``CONTROL.sensor_start`` to the fall of busy, takes at most
+12 ``sens_clk`` cycles plus 8 ``core_clk`` cycles beyond the sensor's own
+conversion time. After a core reset that cut a measurement, the next one can
+first wait for the cut conversion and take up to one more conversion time and
+2 ``sens_clk`` cycles beyond that bound. One that a sensor reset restarts
+meets the bound counted from the end of that reset.
 
 ``sens_alarm`` follows the sensor's alarm within 6 ``core_clk`` cycles of the
 sensor's output changing, also while ``core_rst_n`` is asserted, because its
@@ -595,7 +609,12 @@ partitions' input queues empty.
 A core reset alone withdraws a pending sensor request. The sensor side finishes
 any conversion and drops its result without delivering it, and the core starts
 no new request until the handshake has returned to idle, so a result from
-before the reset is never reported. ``sens_alarm`` keeps following the sensor.
+before the reset is not reported. One race is left: where the conversion ends
+as the sensor side sees the request withdrawn, its result rises at the sensor
+edge at which its copy of the request falls, and if the core's synchronizers
+take the two changes one ``core_clk`` edge apart, a measurement waiting at that
+edge reports the cut conversion's codes. ``sens_alarm`` keeps following the
+sensor.
 
 A sensor reset alone withdraws a result that has not been acknowledged. A
 measurement that was busy stays busy, and once the reset ends, the sensor side
