@@ -705,8 +705,11 @@ Findings of the release 1.2 run
 -------------------------------
 
 G1 came from tracing the release 1.2 run's hold buffers after the release
-(``runs/2026-12-26-early-clock-repeater.rst``). Its fix is in the working
-checkout and not released.
+(``runs/2026-12-26-early-clock-repeater.rst``), G2 and G3 from directed
+runs and a reading of the flow after it, and G4 from working the sensor
+handshake through a core reset with synchronizers that resolve one edge
+late. The fixes of G1 to G3 are in the working checkout's layout
+(``runs/2026-12-26-lanes8-rate.rst``), which is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +737,38 @@ checkout and not released.
        stations 17 to 39 ps before the mean at SS, sign-off and flat timing
        passed (``runs/2026-12-26-early-clock-repeater.rst``); no release
        run yet
+   * - G2
+     - serious
+     - With ``LANES`` = 8, 32 filtered one-beat reads that take the extra
+       slot returned a beat every 4 cycles (125 cycles), and 16 pairs of a
+       filtered and an unfiltered two-beat read took 111 cycles for 96:
+       the sequencer held the lanes after every filtered slot, and a
+       request's first slot waited for them, though neither forms a beat.
+     - The lanes are held only after a filtered beat is formed, and a first
+       slot waits only when it forms the previous request's last beat. The
+       uncontended filtered latency falls from 11 to 10 cycles.
+     - ``make bench-rate`` (63 and 96 cycles); the sign-off bench's
+       ``test=workload`` still expects 11 cycles and fails
+       (``signoff/pending``)
+   * - G3
+     - moderate
+     - The repair after routing routed the nets it changed from M1, where
+       a wire over a cell's pin can break V0.M1.AUX.3; release 1.2's border
+       store held 104 such wires and 6,483 patches, its top 119 patches,
+       and the sampled ``drc`` passed.
+     - The repair routes from ``MIN_ROUTING_LAYER`` (M2) like every other
+       route.
+     - ``make check-routed-<level>``, in ``make signoff``: no wire or patch
+       below M2 at any level
+   * - G4
+     - low
+     - After a core reset that cuts a measurement, the sensor side can
+       raise its result at the edge at which its copy of the request falls;
+       where the core's two synchronizers take these changes one edge
+       apart, a waiting measurement reports the cut conversion's codes
+       (159 of 4,000 trials with synchronizers late at random, none with
+       them on time).
+     - None yet. Raising a new request only after the handshake has been
+       idle at two edges in a row would close it.
+     - listed in ``doc/interface.rst`` (Resets) and
+       ``doc/integration.rst`` (Open items); no test in the repository

@@ -914,12 +914,19 @@ Open items
 ----------
 
 Release 1.2 (``runs/2026-12-25-release-1.2.rst``) passed every step of
-``make signoff``, and ``signoff run --release`` passed at ``ctx_slice`` and
-``border_store``; at ``trembler_lb`` a first ``--release`` run was stopped
-unfinished, and a second one on the same build passed all 30 checks.
-``signoff/pending`` keeps one item.
-
-The oldest item concerns a configuration that is not built.
+``make signoff`` and ``signoff run --release`` at every level. The layout
+of the present RTL (``runs/2026-12-26-lanes8-rate.rst``) is not signed off:
+every sign-off check that it can run passes, and sign-off stays open at
+every level on one run of the sign-off bench. That bench's
+``test=workload`` holds a filtered read with ``LANES`` = 8 to exactly 11
+cycles of latency, one more than the slice gives since it returns filtered
+beats at two cycles a beat with no gap between requests (``make
+bench-rate``). The specification asks at most 11 cycles. The bench is a
+locked copy, so its failing run stays open, and with it every check that
+needs that run to pass. On a copy of the project whose bench expects 10
+cycles there, the slice's power came to 41.7 mW and the top's to 239.6 mW,
+over their goals of 40 and 235 mW, because the workload now moves 13% more
+engine beats in the same window.
 
 .. list-table::
    :header-rows: 1
@@ -930,13 +937,23 @@ The oldest item concerns a configuration that is not built.
      - with ``LANES`` set to 16, which is not the built configuration, a
        filtered one-beat read whose beat needs the column to its right takes
        two array slots, *n* beats in *n* + 1 cycles
+   * - ``*:bench:run/test=workload``
+     - four errors, one a port: a filtered read's latency is 10 cycles
+       where the bench asks 11; every other item of the run passes
+   * - ``*:coverage:run``, ``*:mutants:run``, ``*:gatesim:synth/test=workload``,
+       ``*:gatesim:final/test=workload``
+     - not judged, because ``test=workload`` fails
+   * - ``*:power:run``, ``*:ir:run``, ``*:goals:power_mw``,
+       ``*:goals:bench_*``
+     - not measured, because the power and the bench's figures come from
+       ``test=workload``
 
 The sign-off also leaves these limits, which are not open items:
 
 * ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
   the border store and 242 of 1,210 at the top;
 * the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
-* the release 1.2 layouts hold 169,627 placed cells against the
+* the present layouts hold 168,806 placed cells against the
   specification's estimate of about 113,000, and sign-off's ``size`` check
   bounds the synthesized cells only;
 * the slice's ``rtl`` check leaves part of its compare points to random

@@ -309,8 +309,9 @@ Throughput and latency
 
 ``LANES`` is the number of edge-filter lanes in each slice. A lane filters one
 luma and one chroma sample position, so 16 lanes filter a beat in one cycle and
-8 lanes in two. With ``LANES`` = 8 every slot of a filtered request takes two
-cycles.
+8 lanes in two. With ``LANES`` = 8 every beat of a filtered request takes two
+cycles: the next beat at the port, of the same request or the next one,
+follows two cycles after it.
 
 A request takes one array slot per beat at every start column, plus one slot
 when the strength is not 0 and min(*E*, *s* + *P*) > *s* + 4\ *n* (the last
@@ -327,65 +328,54 @@ half rate (one-beat filtered requests whose edge runs on past the beat's
 four columns). This
 is a limitation of the ``LANES`` = 16 configuration. Removing it would take two
 samples of each plane of every column (60 bits a column, about 15,000
-flip-flops a slice) in registers. With ``LANES`` = 8 the filter itself halves
-the rate of every filtered request, and the extra slot adds two cycles to the
-request.
+flip-flops a slice) in registers. With ``LANES`` = 8 a filtered request of *n*
+beats returns them in 2\ *n* cycles, with or without the extra slot, because
+a slot that forms no beat is read while the lanes finish the beat before it.
 
 .. list-table:: Latency without contention (cycles)
    :header-rows: 1
 
    * - stage
-     - engine read, ``LANES`` 16
-     - filtered engine read, ``LANES`` 8
+     - engine read
      - filter read
    * - top input station
      - 1
      - 1
-     - 1
    * - partition input register, column arithmetic, overlap check
-     - 2
      - 2
      - 2 (plane select)
    * - memory read
      - 3
      - 3
-     - 3
    * - read data register
-     - 4
      - 4
      - 4 (plane multiplexer)
    * - rotate
      - 5
-     - 5
      - 5 (border output register)
    * - window complete
      - 6
-     - 6
      - 6 (top output station)
-   * - filter sums
+   * - filter sums (with ``LANES`` = 8, the first half's sums and rounding)
      - 7
-     - 7 (sums and rounding, first half)
      -
-   * - rounding, strength select, queue write
+   * - rounding, strength select, queue write (with ``LANES`` = 8, the
+       second half)
      - 8
-     - 8 (second half)
      -
    * - slice output register
      - 9
-     - 10
      -
    * - top output station
      - 10
-     - 11
      -
    * - **latency**
      - **10**
-     - **11**
      - **6**
 
-An unfiltered read (strength 0) with ``LANES`` = 8 takes the first column's
-path, 10 cycles. The specification's limits are 11 cycles for an engine read
-and 9 for a filter read.
+An engine read has this latency at either ``LANES``, filtered or not, and so
+does a read that takes the extra slot. The specification's limits are 11
+cycles for an engine read and 9 for a filter read.
 
 Engine writes
 -------------

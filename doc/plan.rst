@@ -652,9 +652,16 @@ to 3), and every test passed. A row without a test says so.
    * - engine read latency, at most 11 cycles
      - bench ``test=workload``, figure ``engine_latency_cycles``; sign-off
        goal
-     - 11 (filtered, ``LANES`` 8), 10 with ``LANES`` 16
-     - bench at ``793e3e2``; 11 again in the release run, which did not
-       measure ``LANES`` 16
+     - 10, filtered or not, at ``LANES`` 8 and 16; ``test=workload`` fails
+       on it, since it holds a filtered read at ``LANES`` 8 to exactly 11
+       cycles (``signoff/pending``)
+     - bench at ``f2cbb75``
+   * - filtered beats in two cycles at ``LANES`` 8, no gap between requests
+     - ``make bench-rate`` (``tests/rate``): 32 filtered one-beat reads that
+       take the extra slot, and 16 pairs of a filtered and an unfiltered
+       two-beat read, against the reference model
+     - 63 cycles (at most 63) and 96 (at most 96)
+     - bench at ``f2cbb75``
    * - filter read latency, at most 9 cycles
      - bench ``test=workload``, figure ``filter_latency_cycles``
      - 6
@@ -804,9 +811,11 @@ to 3), and every test passed. A row without a test says so.
        layout
      - the release run
    * - routing layers: partitions M1 to M6, top M7, M8 and M9 power only
-     - ``make check-floorplan-<level>``; signoff ``routing``
-     - M2 to M6, M2 to M7, no signal net above M7
-     - the release run
+     - ``make check-floorplan-<level>`` (the flow's settings), ``make
+       check-routed-<level>`` (the routed DEF's wires); signoff ``routing``
+     - M2 to M6, M2 to M7, no signal net above M7; no signal wire or patch
+       below M2 in ``runs/2026-12-26-lanes8-rate.rst``
+     - the release run; that record's layout
    * - about 113,000 placed cells, 48 SRAMs
      - signoff ``size`` (synthesized cells at most 1.5 times the planned
        cells), ``placement`` and ``macros``
