@@ -74,3 +74,8 @@ Trials
      - a superblock row that a frame start cuts short counts in ``ROWS<k>``
        (``slice_cut_row/README.rst``)
      - one spare flip-flop and five spare gates of the nearest pool (``p15``)
+
+Both trials were made on the base of release 1.2 and run at its commit,
+``90fcf96``: their patches, router scripts and ``[frozen]`` figures name
+that base's cells, nets and counts. No later layout needs them, and
+neither ``make signoff`` nor CI runs them.
