@@ -377,3 +377,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 26,606
      - 4,276.2 cell
      - ``2026-12-26-early-clock-repeater.rst``
+   * - 2026-12-26
+     - all
+     - filtered beats at two cycles with ``LANES`` 8 (``f2cbb75``), repair after routing from M2 (``fead807``), every level laid out anew from an empty build; make signoff: scan, floorplan, routed layers, spare pools, slice equivalence, bumps, hand-off, flat timing and clock arrivals passed; sign-off OPEN at every level on the locked bench's 11-cycle latency expectation, which fails ``test=workload`` and leaves coverage, mutants, the workload's gate runs, power and IR unmeasured; not released
+     - +57.3, +243.4, +43.5
+     - 0
+     - +7.8, +9.1, +10.6 at FF
+     - none
+     - see record
+     - 31,692 / 15,122 / 26,916
+     - 6,189.2 / 3,024.7 / 4,321.4 cell
+     - ``2026-12-26-lanes8-rate.rst``
