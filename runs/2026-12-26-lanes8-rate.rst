@@ -252,9 +252,28 @@ the four slices. Where it
 comes from in the slice, from the copy run's ``power/instances.tsv``: the
 memories' activity 18.0 mW (plus the 12 mW that the limits add for the
 eight memories), flip-flops 4.9 mW, buffers and inverters 4.2 mW (the
-clock tree's 475 BUFx12f alone 1.5 mW) and other logic 2.6 mW. No power
-was recovered in this layout; the clock tree's buffers are the first place
-to look.
+clock tree's 475 BUFx12f alone 1.5 mW) and other logic 2.6 mW. Two trials
+on the slice alone, in clones with the same bench copy, were not adopted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - slice power
+     - setup at SS
+     - result
+   * - clock tree from BUFx4 and BUFx8 only, without BUFx12f
+     - 41.40 mW (clock 1.99 mW for 2.19)
+     - +35.1 ps
+     - 0.35 mW saved, the tree's insertion delay 41 ps longer at SS
+   * - ``repair_timing -recover_power 100`` after the tree stage's repairs
+     - not measured
+     - not measured
+     - every change was taken back; no cell changed
+
+The memories' activity, which follows the beats moved, is most of the
+slice's power, and neither trial came near the 1.75 mW that the goal asks.
+No power was recovered in this layout.
 
 Bench runs outside sign-off
 ---------------------------
@@ -272,5 +291,7 @@ open on the same items.
 Not run
 -------
 
-``signoff run --release`` (it cannot pass while items are open), ``make
-budget``, the ECO trials (they run at ``90fcf96``) and ``make model``.
+``signoff run --release`` (it cannot pass while items are open), the ECO
+trials (they run at ``90fcf96``) and ``make model``. ``make budget`` was run
+after the layout and found the committed budgets covering the derived
+ones.
