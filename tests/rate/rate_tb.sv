@@ -301,7 +301,7 @@ module rate_tb;
                                cycle - beat_cycle[previous], kind, beat_cycle[previous], allowance));
     end
     // a beat past the filtered length still counts as filtered, because with 8 lanes
-    // every slot of a filtered request takes two cycles
+    // every beat of a filtered request takes two cycles
     beat_cycle.push_back(cycle);
     beat_filtered.push_back(request.strength != 2'd0);
   endfunction
