@@ -1469,8 +1469,8 @@ module trembler_lb_tb;
     end
     note($sformatf("filtered beats arrive at the rate of %0d lanes", lanes));
 
-    // 10 cycles, and 11 for a filtered read with 8 lanes
-    expected_latency = lanes == 16 ? 10 : 11;
+    // 10 cycles at either lane count, filtered or not
+    expected_latency = 10;
 
     // latency without contention
     engine_latency = 0;
