@@ -152,7 +152,7 @@ signoff:
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
 # the flow's include may add its own checks to CI_TARGETS
-CI_TARGETS += ci-signoff early bench-rate
+CI_TARGETS += ci-signoff early bench-rate bench-sensor
 ci: $(CI_TARGETS)
 
 
@@ -165,8 +165,10 @@ endif
 
 -include tb/bench.mk
 -include tests/rate/rate.mk
+-include tests/sensor/sensor.mk
 -include tools/simulate.mk
 # every bench run in Verilator and in the simulator, both ends of LANES,
-# random start states, the engine port's rate runs and the four-state check
+# random start states, the engine port's rate runs, the sensor handshake
+# runs and the four-state check
 .PHONY: bench
-bench: bench-verilator bench-lanes16 bench-start-states bench-rate simulator-bench simulator-lanes16 xcheck
+bench: bench-verilator bench-lanes16 bench-start-states bench-rate bench-sensor simulator-bench simulator-lanes16 xcheck
