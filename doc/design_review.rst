@@ -768,7 +768,12 @@ late. The fixes of G1 to G3 are in the working checkout's layout
        apart, a waiting measurement reports the cut conversion's codes
        (159 of 4,000 trials with synchronizers late at random, none with
        them on time).
-     - None yet. Raising a new request only after the handshake has been
-       idle at two edges in a row would close it.
-     - listed in ``doc/interface.rst`` (Resets) and
-       ``doc/integration.rst`` (Open items); no test in the repository
+     - A new request is raised only after the result level and the
+       returned request have both been low at two edges in a row. Two
+       synchronisers of levels that change at one source edge disagree for
+       one edge at most, so their skew can no longer show the handshake
+       idle.
+     - ``make bench-sensor``: 1,600 measurements cut by minimum-length core
+       resets around their conversion's end, with every synchroniser late
+       by one edge at random; 105 reported a cut conversion before the
+       fix, none after

@@ -965,13 +965,3 @@ The sign-off also leaves these limits, which are not open items:
   queue behind them, whose next states depend only on the read window's
   registers. ``make equiv-final-ctx_slice``, one of the steps of ``make
   signoff``, proves the whole routed netlist of the slice equal to its RTL.
-
-One weakness found by reasoning is not mended. In the sensor handshake's
-race after a core reset (``doc/interface.rst``, Resets), the cut
-conversion's codes are reported when the core's synchronizers of the result
-and of the returned request take their changes one edge apart. A simulation
-of the sensor interface in which each synchronizer took a change one edge
-late at random, kept outside the repository, reported such codes in 159 of
-4,000 trials, and none with every synchronizer on time. Raising a new
-request only after the handshake has been idle at two edges in a row would
-close it.

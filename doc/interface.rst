@@ -550,10 +550,12 @@ measurement: busy rises and result valid falls. The request crosses to the
 sensor clock and the result returns by a four-phase level handshake, with the
 codes held on the sensor side until the core's acknowledge returns. The sensor
 side also returns its synchronised copy of the request level, and the core
-raises a new request only when that copy, the result level and its own
-request are all low, so a request withdrawn by a core reset is seen as
-withdrawn on the sensor side before the next one starts. When the
-result arrives, ``RESULT`` is loaded and result valid rises. Busy falls once the
+raises a new request only when its own request is low and that copy and the
+result level have both been low at two ``core_clk`` edges in a row, so a
+request withdrawn by a core reset is seen as withdrawn on the sensor side
+before the next one starts. One edge is not enough, because the sensor side
+can change the two levels at one edge and their synchronisers can take the
+changes one edge apart. When the result arrives, ``RESULT`` is loaded and result valid rises. Busy falls once the
 handshake has returned to idle. A write while busy is ignored. A measurement,
 from the write of ``CONTROL.sensor_start`` to the fall of busy, takes at most
 12 ``sens_clk`` cycles plus 8 ``core_clk`` cycles beyond the sensor's own
@@ -599,11 +601,7 @@ partitions' input queues empty.
 A core reset alone withdraws a pending sensor request. The sensor side finishes
 any conversion and drops its result without delivering it, and the core starts
 no new request until the handshake has returned to idle, so a result from
-before the reset is not reported. One race is left: where the conversion ends
-as the sensor side sees the request withdrawn, its result rises at the sensor
-edge at which its copy of the request falls, and if the core's synchronizers
-take the two changes one ``core_clk`` edge apart, a measurement waiting at that
-edge reports the cut conversion's codes. ``sens_alarm`` keeps following the
+before the reset is never reported. ``sens_alarm`` keeps following the
 sensor.
 
 A sensor reset alone withdraws a result that has not been acknowledged. A

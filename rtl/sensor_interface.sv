@@ -38,6 +38,7 @@ module sensor_interface (
   logic         alarm_synced;
   logic         echo_seen;
   logic         handshake_idle;
+  logic         idle_before_q;
 
   sense_state_t sense_state_q;
   logic         start_q;
@@ -62,7 +63,14 @@ module sensor_interface (
     .q(echo_seen)
   );
 
-  assign handshake_idle = !result_seen && !echo_seen;
+  // the sensor side can raise its result at the edge at which its copy of the
+  // request falls, and the two synchronisers may take those changes an edge
+  // apart, so idle must hold at two edges in a row
+  always_ff @(posedge core_clk) begin
+    idle_before_q <= !result_seen && !echo_seen;
+  end
+
+  assign handshake_idle = !result_seen && !echo_seen && idle_before_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
