@@ -722,6 +722,13 @@ to 3), and every test passed. A row without a test says so.
      - bench ``test=resets`` (``sensor_reset_sweep``)
      - no error
      - bench at ``c505b8c``; passed in the release run
+   * - a measurement after a core reset reports no conversion from before
+       it, with synchronisers that take a change one edge late
+     - ``make bench-sensor`` (``tests/sensor``), 1,600 cut measurements
+       with late synchronisers at random, and the same with prompt ones
+     - no error; busy fell within 307.0 ns of the write without a reset
+       (bound 327.1) and 373.2 ns after a cut (bound 447.1)
+     - bench at ``bf576f1``
    * - no transfer accepted during a reset
      - port rule checks of every bench run
      - no error
