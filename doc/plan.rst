@@ -593,7 +593,10 @@ pools out of the memory halos, the top's channels between partitions and
 the sensor keep-out. It then picks, one at a time, the site that brings the
 most registers not yet served within reach, until every register is. A
 register that global placement left over a block counts at the block's
-nearest edge. The gates and ties are ``dont_touch``, so repairs leave
+nearest edge, or at the row nearest to that edge where the edge has none,
+as beside the sensor's keep-out, and a register left where no row is counts
+at the nearest row. A register that no site reaches would get a pool at the
+free site nearest to it. The gates and ties are ``dont_touch``, so repairs leave
 them. The flip-flops and clock gates are not, because a ``dont_touch``
 flip-flop stops the clock tree builder, but their clock pins are tied low,
 so they are no sinks of the tree. The scan chains are stitched before the

@@ -54,8 +54,53 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# rows by their lower edge, with their spans
+array unset ::spare_row_spans
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::spare_row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+  set ::spare_row_height [expr { [$box yMax] - [$box yMin] }]
+}
+set ::spare_row_bottoms [lsort -integer [array names ::spare_row_spans]]
+
+# the nearest point on a row to x, y
+proc nearest_row_point { x y } {
+  upvar #0 spare_row_spans spans spare_row_bottoms bottoms spare_row_height height
+  set first [lindex $bottoms 0]
+  set bottom [expr { $y - ($y - $first) % $height }]
+  if { [info exists spans($bottom)] } {
+    foreach span $spans($bottom) {
+      lassign $span x0 x1
+      if { $x >= $x0 && $x <= $x1 } {
+        return [list $x $y]
+      }
+    }
+  }
+  set best {}
+  set best_distance -1
+  foreach bottom $bottoms {
+    set row_y [expr { $bottom + $height / 2 }]
+    set dy [expr { abs($row_y - $y) }]
+    if { $best_distance >= 0 && $dy >= $best_distance } {
+      continue
+    }
+    foreach span $spans($bottom) {
+      lassign $span x0 x1
+      set row_x [expr { min(max($x, $x0), $x1) }]
+      set distance [expr { abs($row_x - $x) + $dy }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best [list $row_x $row_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # registers, counted in buckets of 2 um; the few that global placement
-# left over a block are legalized beside it, so they count at its nearest edge
+# left over a block are legalized beside it, so they count at the row
+# nearest to its nearest edge, and so do those left where no row is, as
+# in the channel beside the sensor's keep-out
 array unset registers
 foreach inst [$block getInsts] {
   if { ![regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]] } {
@@ -75,6 +120,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  lassign [nearest_row_point $x $y] x y
   set key [expr { $x / $bucket }],[expr { $y / $bucket }]
   if { [info exists registers($key)] } {
     incr registers($key)
@@ -101,6 +147,7 @@ set pool_height [expr { round(0.54 * $dbu) + $dbu }]
 
 # candidate sites on a grid, each with the register buckets in reach
 set candidates {}
+set free_sites {}
 for { set x [expr { [$core xMin] + $pool_left }] } { $x <= [$core xMax] - $pool_right } { incr x $step } {
   for { set y [expr { [$core yMin] + $dbu }] } { $y <= [$core yMax] - $pool_height } { incr y $step } {
     set free 1
@@ -114,6 +161,7 @@ for { set x [expr { [$core xMin] + $pool_left }] } { $x <= [$core xMax] - $pool_
     if { !$free } {
       continue
     }
+    lappend free_sites [list $x $y]
     set covered {}
     set span [expr { $reach / $bucket + 1 }]
     set bx [expr { $x / $bucket }]
@@ -134,9 +182,7 @@ for { set x [expr { [$core xMin] + $pool_left }] } { $x <= [$core xMax] - $pool_
 }
 
 # pools where they cover the most registers not yet in reach of one, until
-# every register is; a register that global placement left in a keep-out,
-# out of reach of every free site, is legalized later, and the report on
-# the routed layout judges it
+# every register is
 array unset done
 set sites {}
 while { $uncovered > 0 } {
@@ -157,13 +203,6 @@ while { $uncovered > 0 } {
     incr index
   }
   if { $best < 0 } {
-    set far {}
-    foreach key [array names registers] {
-      if { ![info exists done($key)] && [llength $far] < 5 } {
-        lappend far [lmap v [split $key ,] { expr { $v * 2 } }]
-      }
-    }
-    utl::warn FLW 991 "spare pools: $uncovered register buckets lie out of reach of every free site, such as at $far um; the routed layout's report judges them"
     break
   }
   set candidate [lindex $candidates $best]
@@ -175,6 +214,38 @@ while { $uncovered > 0 } {
   }
   lappend sites [lrange $candidate 0 1]
   set candidates [lreplace $candidates $best $best]
+}
+# a register out of reach of every free site gets a pool at the nearest one
+set far {}
+foreach key [lsort [array names registers]] {
+  if { [info exists done($key)] } {
+    continue
+  }
+  lassign [split $key ,] bx by
+  set rx [expr { $bx * $bucket + $bucket / 2 }]
+  set ry [expr { $by * $bucket + $bucket / 2 }]
+  set nearest {}
+  set nearest_distance -1
+  foreach site $free_sites {
+    lassign $site x y
+    set distance [expr { abs($x - $rx) + abs($y - $ry) }]
+    if { $nearest_distance < 0 || $distance < $nearest_distance } {
+      set nearest $site
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest eq {} } {
+    utl::error FLW 991 "spare pools: no free site for a pool"
+  }
+  set done($key) 1
+  incr uncovered -1
+  if { [lsearch -exact $sites $nearest] < 0 } {
+    lappend sites $nearest
+  }
+  lappend far "[expr { $rx / $dbu }],[expr { $ry / $dbu }] um at [expr { $nearest_distance / $dbu }] um"
+}
+if { [llength $far] } {
+  utl::info FLW 994 "spare pools: register buckets out of reach of every site, each given a pool at the nearest free site: [join $far {; }]"
 }
 set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
 
