@@ -772,7 +772,9 @@ late. The fixes of G1 to G3 are in the working checkout's layout
        returned request have both been low at two edges in a row. Two
        synchronisers of levels that change at one source edge disagree for
        one edge at most, so their skew can no longer show the handshake
-       idle.
+       idle. No other decision takes two separately synchronised signals:
+       the register port and the alarm use one each, and the core reset's
+       two synchronisers gate different outputs.
      - ``make bench-sensor``: 1,600 measurements cut by minimum-length core
        resets around their conversion's end, with every synchroniser late
        by one edge at random; 105 reported a cut conversion before the
