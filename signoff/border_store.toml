@@ -46,7 +46,7 @@ input_ns = [0.000, 0.175]
 
 [[timing.port]]
 name = ["flt_rbeat_valid"]
-output_ns = [0.000, 0.180]
+output_ns = [0.000, 0.165]
 
 [[timing.port]]
 name = ["flt_req_column", "flt_req_plane"]
@@ -54,7 +54,7 @@ input_ns = [-0.005, 0.165]
 
 [[timing.port]]
 name = ["flt_req_credit"]
-output_ns = [0.000, 0.235]
+output_ns = [0.000, 0.240]
 
 [[timing.port]]
 name = ["flt_req_data"]

@@ -38,7 +38,7 @@ output_ns = [0.000, 0.075]
 
 [[timing.port]]
 name = ["eng_rbeat_ready"]
-input_ns = [0.000, 0.170]
+input_ns = [0.000, 0.175]
 
 [[timing.port]]
 name = ["eng_rbeat_valid"]
@@ -54,7 +54,7 @@ input_ns = [-0.015, 0.165]
 
 [[timing.port]]
 name = ["eng_rreq_credit"]
-output_ns = [0.000, 0.280]
+output_ns = [0.000, 0.275]
 
 [[timing.port]]
 name = ["eng_rreq_edge"]
@@ -70,7 +70,7 @@ input_ns = [-0.020, 0.165]
 
 [[timing.port]]
 name = ["eng_rreq_valid"]
-input_ns = [0.000, 0.220]
+input_ns = [0.000, 0.230]
 
 [[timing.port]]
 name = ["eng_wbeat_addr"]
@@ -82,7 +82,7 @@ input_ns = [-0.020, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_credit"]
-output_ns = [0.000, 0.275]
+output_ns = [0.000, 0.240]
 
 [[timing.port]]
 name = ["eng_wbeat_ctx"]
@@ -90,7 +90,7 @@ input_ns = [-0.025, 0.165]
 
 [[timing.port]]
 name = ["eng_wbeat_valid"]
-input_ns = [0.000, 0.230]
+input_ns = [0.000, 0.235]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -102,7 +102,7 @@ output_ns = [0.000, 0.375]
 
 [[timing.port]]
 name = ["seq_frame_start"]
-input_ns = [0.000, 0.220]
+input_ns = [0.000, 0.225]
 
 [[timing.port]]
 name = ["seq_row_beats"]
