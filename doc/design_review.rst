@@ -708,8 +708,10 @@ G1 came from tracing the release 1.2 run's hold buffers after the release
 (``runs/2026-12-26-early-clock-repeater.rst``), G2 and G3 from directed
 runs and a reading of the flow after it, and G4 from working the sensor
 handshake through a core reset with synchronizers that resolve one edge
-late. The fixes of G1 to G3 are in the working checkout's layout
-(``runs/2026-12-26-lanes8-rate.rst``), which is not signed off.
+late. The fixes of G1 to G4 are in the working checkout's layout
+(``runs/2026-12-26-sensor-handshake.rst``), which is signed off at the
+border store and open on the power goal at the slice and the top and on
+the top's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -735,8 +737,8 @@ late. The fixes of G1 to G3 are in the working checkout's layout
        mean 28 ps later than with the repeaters.
      - the working checkout's top at ``294b4fd``: 265 hold buffers, all
        stations 17 to 39 ps before the mean at SS, sign-off and flat timing
-       passed (``runs/2026-12-26-early-clock-repeater.rst``); no release
-       run yet
+       passed (``runs/2026-12-26-early-clock-repeater.rst``); kept in the
+       later layouts; no release run yet
    * - G2
      - serious
      - With ``LANES`` = 8, 32 filtered one-beat reads that take the extra
@@ -748,8 +750,7 @@ late. The fixes of G1 to G3 are in the working checkout's layout
        slot waits only when it forms the previous request's last beat. The
        uncontended filtered latency falls from 11 to 10 cycles.
      - ``make bench-rate`` (63 and 96 cycles); the sign-off bench's
-       ``test=workload`` still expects 11 cycles and fails
-       (``signoff/pending``)
+       ``test=workload`` (10 cycles)
    * - G3
      - moderate
      - The repair after routing routed the nets it changed from M1, where

@@ -655,10 +655,9 @@ to 3), and every test passed. A row without a test says so.
    * - engine read latency, at most 11 cycles
      - bench ``test=workload``, figure ``engine_latency_cycles``; sign-off
        goal
-     - 10, filtered or not, at ``LANES`` 8 and 16; ``test=workload`` fails
-       on it, since it holds a filtered read at ``LANES`` 8 to exactly 11
-       cycles (``signoff/pending``)
-     - bench at ``f2cbb75``
+     - 10, filtered or not, at ``LANES`` 8 and 16
+     - bench at ``f2cbb75``; sign-off in
+       ``runs/2026-12-26-sensor-handshake.rst``
    * - filtered beats in two cycles at ``LANES`` 8, no gap between requests
      - ``make bench-rate`` (``tests/rate``): 32 filtered one-beat reads that
        take the extra slot, and 16 pairs of a filtered and an unfiltered
@@ -763,9 +762,10 @@ to 3), and every test passed. A row without a test says so.
    * - power on ``test=workload``: slice at most 48 mW, border store at
        most 68 mW
      - signoff ``power`` and ``goals``
-     - 38.4 and 63.1 mW
-     - the gating trial (`Memory clocks`_); 72.1 and 90.6 mW in the release
-       run
+     - 41.61 and 63.11 mW, over the locked goal of 40 mW in the slice and
+       within that of 65 mW in the border store (README, Targets)
+     - ``runs/2026-12-26-sensor-handshake.rst``; 38.4 and 63.1 mW in the
+       gating trial (`Memory clocks`_), on release 1.2's slower workload
    * - engine ports 355 ps, filter port 445 ps
      - top constraints; signoff ``sdc`` and ``slack`` with the port limits
      - met
@@ -824,7 +824,7 @@ to 3), and every test passed. A row without a test says so.
      - ``make check-floorplan-<level>`` (the flow's settings), ``make
        check-routed-<level>`` (the routed DEF's wires); signoff ``routing``
      - M2 to M6, M2 to M7, no signal net above M7; no signal wire or patch
-       below M2 in ``runs/2026-12-26-lanes8-rate.rst``
+       below M2 in ``runs/2026-12-26-sensor-handshake.rst``
      - the release run; that record's layout
    * - about 113,000 placed cells, 48 SRAMs
      - signoff ``size`` (synthesized cells at most 1.5 times the planned

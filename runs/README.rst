@@ -388,3 +388,25 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,692 / 15,122 / 26,916
      - 6,189.2 / 3,024.7 / 4,321.4 cell
      - ``2026-12-26-lanes8-rate.rst``
+   * - 2026-12-26
+     - all
+     - sensor handshake fix (``bf576f1``), the top laid out again; first make signoff on the corrected bench: border store SIGNOFF PASS, slice OPEN on the power goal, top OPEN on the power goal and ``levels``; an earlier run had been stopped when ``make spare-pools`` failed on the top (a register 40.5 um from a pool), fixed in ``6369408``; ``make budget`` failed, the top's new netlist deriving budgets 5 to 10 ps over the committed ones at five ports; flat timing passed (``func`` SS +9.45 ps)
+     - +57.3, +243.4, +49.4
+     - 0
+     - +7.8, +9.1, +6.1 at FF
+     - none
+     - see record
+     - 31,692 / 15,122 / see record
+     - 6,189.2 / 3,024.7 / 4,276.4 cell
+     - ``2026-12-26-sensor-handshake.rst``
+   * - 2026-12-26
+     - all
+     - partitions laid out again on budgets derived from the top's netlist with the sensor fix (``21326dd``), the top from their views; make signoff: every step of its own passed (scan, floorplan, routed layers, spare pools, slice equivalence, bumps, budget, hand-off, flat timing ``func`` SS +33.77 ps, clock arrivals); border store SIGNOFF PASS; slice OPEN on power (41.61 mW for 40); top FAIL on its cell area (4,353.7 um2 for 4,350, the filter request station's early clock 22 ps late and 1,025 hold buffers), then OPEN alone with that miss listed; not released
+     - +34.5, +227.0, +66.4
+     - 0
+     - +8.6, +7.2, +7.7 at FF
+     - none
+     - see record
+     - 31,790 / 15,286 / 27,562
+     - 6,177.8 / 3,035.3 / 4,353.7 cell
+     - ``2026-12-26-sensor-handshake.rst``
