@@ -78,9 +78,11 @@ sensor's keep-out, which has no rows, so no pool site was within reach and
 the step only warned. Legalization moved the register up to the first row
 above the keep-out (249.7, 58.1 um). The step now counts every register at
 the row nearest to where it is counted, and a register that no site reaches
-would get a pool at the nearest free site. The top's layout then had 26
-pools, its farthest register 25.65 um from one. The partitions' pools and
-layouts did not change.
+would get a pool at the nearest free site. The top laid out again with it
+had 26 pools, its farthest register 25.65 um from one, and the partitions'
+pools and layouts did not change. In the final layout, on the budgets
+below, the top's farthest register lies 29.21 um from a pool, within the
+30 um of the routed check.
 
 Partition budgets
 -----------------
