@@ -32,8 +32,16 @@
 # a tap's driver lies farther than EARLY_CLOCK_REACH um from the gate
 # (along x and y), it is also tried with the buffer at the driver and a
 # repeater from EARLY_CLOCK_REPEATERS half way to the gate, in the delay
-# cell's place. The gate's, the buffer's and the repeater's clock slew stay
-# within the limit, and only a choice that does so counts as early enough.
+# cell's place, and where it lies farther than twice the reach, with two
+# repeaters of one size a third and two thirds of the way. In the top laid
+# out on the budgets of the sensor fix, the filter request station's gate
+# lay 245 um from the one tap that came within its target with a single
+# repeater, whose clock slew then reached 63.7 ps, and the station took
+# the next tap, 22 ps late (runs/2026-12-26-sensor-handshake.rst). The
+# gate's, the buffer's and every repeater's clock slew stay within the
+# limit, and only a choice that does so counts as early enough. Where the
+# latest choice that comes too early has repeaters, the delay cells go in
+# behind them, beside the gate.
 set block [ord::get_db_block]
 set offset $::env(EARLY_CLOCK_OFFSET)
 set masters $::env(EARLY_CLOCK_BUFFERS)
@@ -112,52 +120,70 @@ proc tap { buffer net driver master } {
   estimate_parasitics -placement
 }
 
-# the tap's driver lies farther than the reach from the gate
+# the distance from a tap's driver to the gate, um along x and y
 proc far { driver gate } {
   lassign [$driver getLocation] x y
   lassign [$gate getLocation] gx gy
-  expr { abs($x - $gx) + abs($y - $gy) > $::reach * [[ord::get_db_tech] getDbUnitsPerMicron] }
+  expr { (abs($x - $gx) + abs($y - $gy)) / double([[ord::get_db_tech] getDbUnitsPerMicron]) }
 }
 
-# a delay cell between a gate's buffer and its clock pin, placed at the
-# gate, or a repeater there placed half way from the buffer to the gate; an
-# empty master takes it out again
-proc delay_cell { gate master {place gate} } {
+# the cells between a gate's buffer and its clock pin, as a list of masters
+# and places, each place the fraction of the way from the buffer to the
+# gate (1 beside the gate); an empty list takes them out again
+proc chain { gate cells } {
   lassign $gate name buffer size spread sample taps count
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
-  set cell [$block findInst early_clkdly_$count]
-  if { $master eq "" } {
-    if { $cell ne "NULL" } {
-      set net [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $net
-      estimate_parasitics -placement
-    }
-    return
+  set branch [[$buffer findITerm Y] getNet]
+  set old 0
+  while { [set cell [$block findInst early_clkdly_${count}_$old]] ne "NULL" } {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr old
   }
-  if { $cell eq "NULL" } {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] early_clkdly_$count]
-    set net [odb::dbNet_create $block early_clkdlynet_$count]
+  lassign [$buffer getLocation] bx by
+  lassign [$inst getLocation] gx gy
+  set from $branch
+  set k 0
+  foreach { master place } $cells {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] early_clkdly_${count}_$k]
+    set net [odb::dbNet_create $block early_clkdlynet_${count}_$k]
     $net setSigType CLOCK
-    [$cell findITerm A] connect [$clock_pin getNet]
+    [$cell findITerm A] connect $from
     [$cell findITerm Y] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
+    $cell setLocation [expr { round($bx + ($gx - $bx) * $place) }] [expr { round($by + ($gy - $by) * $place) }]
     $cell setPlacementStatus PLACED
+    set from $net
+    incr k
   }
-  lassign [$inst getLocation] x y
-  if { $place eq "middle" } {
-    lassign [$buffer getLocation] bx by
-    set x [expr { ($x + $bx) / 2 }]
-    set y [expr { ($y + $by) / 2 }]
+  if { $old > 0 || $k > 0 } {
+    $clock_pin disconnect
+    $clock_pin connect $from
+    estimate_parasitics -placement
   }
-  $cell setLocation $x $y
-  replace_cell [get_cells early_clkdly_$count] [get_lib_cells */$master]
-  estimate_parasitics -placement
+}
+
+# the worst clock slew at the gate, its buffer and the cells between them
+proc chain_slew { gate } {
+  lassign $gate name buffer size spread sample taps count
+  set block [ord::get_db_block]
+  set pins [list [get_pins $name/CLK] [get_pins [$buffer getName]/A]]
+  set k 0
+  while { [$block findInst early_clkdly_${count}_$k] ne "NULL" } {
+    lappend pins [get_pins early_clkdly_${count}_$k/A]
+    incr k
+  }
+  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+}
+
+proc describe { cells } {
+  set text {}
+  foreach { master place } $cells {
+    lappend text [expr { $place < 1 ? "repeater $master" : $master }]
+  }
+  return [expr { $text eq {} ? "" : " and [join $text { and }]" }]
 }
 
 # every flop of the tree
@@ -228,7 +254,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { $round > 1 && abs([mean_arrival $sample slow] - $target) <= $tolerance } {
       continue
     }
-    delay_cell $gate ""
+    chain $gate {}
     set best {}
     set nearest {}
     # the latest choice that still comes too early, for a delay behind it
@@ -238,33 +264,36 @@ for { set round 1 } { $round <= 2 } { incr round } {
       lassign $candidate net driver
       set early 0
       set options [list {}]
-      if { [far $driver $inst] } {
-        lappend options {*}$repeaters
+      set distance [far $driver $inst]
+      if { $distance > $::reach } {
+        foreach repeater $repeaters {
+          lappend options [list $repeater 0.5]
+        }
+      }
+      if { $distance > 2 * $::reach } {
+        foreach repeater $repeaters {
+          lappend options [list $repeater 0.333 $repeater 0.667]
+        }
       }
       foreach master $masters {
         tap $buffer $net $driver $master
-        foreach repeater $options {
-          delay_cell $gate $repeater middle
+        foreach cells $options {
+          chain $gate $cells
           set slow [mean_arrival $sample slow]
-          set slews [list [get_property [get_pins $name/CLK] slew_max] \
-            [get_property [get_pins [$buffer getName]/A] slew_max]]
-          if { $repeater ne "" } {
-            lappend slews [get_property [get_pins early_clkdly_$count/A] slew_max]
-          }
+          set slew [chain_slew $gate]
           if { [string match $trace $name] } {
-            utl::info FLW 976 [format "early clock trace: %s round %d, %s %s%s, %.1f ps, slews %s" $name $round \
-              [$net getName] $master [expr { $repeater eq "" ? "" : " and repeater $repeater" }] $slow \
-              [join [lmap value $slews { format %.1f $value }] " "]]
+            utl::info FLW 976 [format "early clock trace: %s round %d, %s %s%s, %.1f ps, slew %.1f" $name $round \
+              [$net getName] $master [describe $cells] $slow $slew]
           }
-          if { [tcl::mathfunc::max {*}$slews] > $max_slew } {
+          if { $slew > $max_slew } {
             continue
           }
           if { $slow < $target - $tolerance } {
             set early 1
           }
           set fast [mean_arrival $sample fast]
-          set choice [list $net $driver $master $slow $fast $repeater middle]
-          if { $repeater eq "" && $slow < $target - $tolerance
+          set choice [list $net $driver $master $slow $fast $cells]
+          if { $slow < $target - $tolerance
                && ($too_early eq {} || $slow > [lindex $too_early 3]) } {
             set too_early $choice
           }
@@ -276,23 +305,24 @@ for { set round 1 } { $round <= 2 } { incr round } {
           }
         }
       }
-      delay_cell $gate ""
+      chain $gate {}
       # one tap past the first that can come early enough
       if { $early && [incr early_taps] == 2 } {
         break
       }
     }
     if { $best eq {} && $too_early ne {} && [llength $delays] > 0 } {
-      lassign $too_early net driver master
+      lassign $too_early net driver master slow fast repeated
       tap $buffer $net $driver $master
       foreach delay $delays {
-        delay_cell $gate $delay
+        set cells [list {*}$repeated $delay 1]
+        chain $gate $cells
         set slow [mean_arrival $sample slow]
-        if { [get_property [get_pins $name/CLK] slew_max] > $max_slew } {
+        if { [chain_slew $gate] > $max_slew } {
           continue
         }
         set fast [mean_arrival $sample fast]
-        set choice [list $net $driver $master $slow $fast $delay gate]
+        set choice [list $net $driver $master $slow $fast $cells]
         if { abs($slow - $target) < abs([lindex $nearest 3] - $target) } {
           set nearest $choice
         }
@@ -300,7 +330,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
           set best $choice
         }
       }
-      delay_cell $gate ""
+      chain $gate {}
     }
     if { $best eq {} } {
       set best $nearest
@@ -308,12 +338,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { $best eq {} } {
       utl::error FLW 977 "early clock: no tap of $name keeps the clock slew within $max_slew ps"
     }
-    lassign $best net driver master slow fast delay place
+    lassign $best net driver master slow fast cells
     tap $buffer $net $driver $master
-    delay_cell $gate $delay $place
+    chain $gate $cells
     utl::info FLW 981 [format "early clock: %s, %d registers, from %s by %s%s, %.1f ps (fast %.1f), target %.1f" \
-      $name $size [$net getName] $master \
-      [expr { $delay eq "" ? "" : ($place eq "middle" ? " and repeater $delay" : " and $delay") }] $slow $fast $target]
+      $name $size [$net getName] $master [describe $cells] $slow $fast $target]
   }
   set target_mean [mean_arrival $registers slow]
 }

@@ -62,7 +62,8 @@ export EARLY_CLOCK_GATES = g_engine*.u_wbeat_station.u_data_gate.u_icg g_engine*
   u_flt_req_station.u_data_gate.u_icg
 export EARLY_CLOCK_OFFSET = 30
 # a tap whose driver lies farther from the gate (um, along x and y) is also
-# tried with a repeater half way; release 1.1's engine 0 write station was
+# tried with a repeater half way, and beyond twice that with two, a third
+# and two thirds of the way; release 1.1's engine 0 write station was
 # clocked without one from a tap 60 um away, within the slew limit
 export EARLY_CLOCK_REACH = 40
 export EARLY_CLOCK_REPEATERS = $(foreach vt,L R,$(foreach size,4 8 12f,BUFx$(size)_ASAP7_75t_$(vt)))
