@@ -776,7 +776,8 @@ the top's cell area.
        idle. No other decision takes two separately synchronised signals:
        the register port and the alarm use one each, and the core reset's
        two synchronisers gate different outputs.
-     - ``make bench-sensor``: 1,600 measurements cut by minimum-length core
-       resets around their conversion's end, with every synchroniser late
-       by one edge at random; 105 reported a cut conversion before the
-       fix, none after
+     - ``make bench-sensor``: 1,200 measurements cut by minimum-length
+       core resets around their conversion's end and 400 cut early, with
+       every synchroniser late by one edge at random; 81 reported a cut
+       conversion or ended too early before the fix (105 before the early
+       cuts were added), none after

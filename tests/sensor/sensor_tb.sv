@@ -233,6 +233,7 @@ module sensor_tb;
 
   // figures
   int cut_trials = 0;
+  int early_cuts = 0;
   int plain_trials = 0;
   int failed_trials = 0;
   real worst_plain = 0.0;
@@ -334,8 +335,10 @@ module sensor_tb;
   endtask
 
   // a measurement cut by a minimum core reset around the end of its
-  // conversion, and the next one written 0 to 15 cycles after the release
-  task automatic cut_trial();
+  // conversion, or early (from its write until a sensor cycle before its
+  // conversion can end, while the request may still be on its way to the
+  // sensor side), and the next one written 0 to 15 cycles after the release
+  task automatic cut_trial(bit early);
     real first_write;
     real second_write;
     real conversion_done;
@@ -344,22 +347,29 @@ module sensor_tb;
     int first;
     int gap;
     bit cut;
+    string where;
 
     cut_trials++;
     trial_text = $sformatf("trial %0d", trial);
     first = conversion_start.size();
     start_measurement(first_write);
-    limit = first_write + 10.0 * sens_period;
-    while (conversion_start.size() == first && $realtime < limit) #(sens_period / 4.0);
-    if (conversion_start.size() == first) begin
-      report_error($sformatf("no conversion started within 10 sensor cycles of the write at %0t ns",
-                             first_write));
-      failed_trials++;
-      return;
+    if (early) begin
+      early_cuts++;
+      reset_at = first_write + random_real(0.0, real'(conversion_cycles + 1) * sens_period);
+      where = $sformatf("%0.1f ns after the write at %0t ns", reset_at - first_write, first_write);
+    end else begin
+      limit = first_write + 10.0 * sens_period;
+      while (conversion_start.size() == first && $realtime < limit) #(sens_period / 4.0);
+      if (conversion_start.size() == first) begin
+        report_error($sformatf("no conversion started within 10 sensor cycles of the write at %0t ns",
+                               first_write));
+        failed_trials++;
+        return;
+      end
+      conversion_done = conversion_start[first] + real'(conversion_cycles) * sens_period;
+      reset_at = conversion_done + random_real(-2.0 * sens_period, 2.0 * sens_period);
+      where = $sformatf("%0.1f ns from the end of conversion %0d", reset_at - conversion_done, first);
     end
-
-    conversion_done = conversion_start[first] + real'(conversion_cycles) * sens_period;
-    reset_at = conversion_done + random_real(-2.0 * sens_period, 2.0 * sens_period);
     gap = random_int(0, 15);
     wait_until(reset_at);
     cut = dut.u_sensor_interface.busy_q === 1'b1;
@@ -369,8 +379,8 @@ module sensor_tb;
     repeat (gap) @(posedge core_clk);
 
     start_measurement(second_write);
-    trial_text = $sformatf("trial %0d (core reset %0.1f ns from the end of conversion %0d, write %0d cycles after the release)",
-                           trial, reset_at - conversion_done, first, gap);
+    trial_text = $sformatf("trial %0d (core reset %s, write %0d cycles after the release)",
+                           trial, where, gap);
     check_measurement(second_write, cut ? cut_bound() : plain_bound(), '0);
   endtask
 
@@ -406,11 +416,11 @@ module sensor_tb;
   endtask
 
   task automatic finish_run();
-    $display("SUMMARY seed %0d, late synchronizers %0d: %0d trials, %0d cut by a core reset, %0d plain, %0d failed, %0d conversions",
-             seed, late_sync, trial, cut_trials, plain_trials, failed_trials,
+    $display("SUMMARY seed %0d, late synchronizers %0d: %0d trials, %0d cut by a core reset (%0d early), %0d plain, %0d failed, %0d conversions",
+             seed, late_sync, trial, cut_trials, early_cuts, plain_trials, failed_trials,
              conversion_start.size());
-    $display("FIGURE sensor_trials %0d cut %0d plain %0d race_edges %0d failed %0d", trial,
-             cut_trials, plain_trials, race_edges, failed_trials);
+    $display("FIGURE sensor_trials %0d cut %0d early_cut %0d plain %0d race_edges %0d failed %0d", trial,
+             cut_trials, early_cuts, plain_trials, race_edges, failed_trials);
     $display("FIGURE sensor_worst_ns plain %0.1f bound %0.1f after_cut %0.1f bound %0.1f",
              worst_plain, plain_bound(), worst_after_cut, cut_bound());
     if (race_edges == 0)
@@ -470,11 +480,11 @@ module sensor_tb;
 
     power_on();
 
-    // one trial in five has no reset
+    // one trial in five has no reset, and one in five is cut early
     for (trial = 1; trial <= trials; trial++) begin
       #(random_real(0.0, 2.0 * sens_period));
       if (trial % 5 == 0) plain_trial();
-      else cut_trial();
+      else cut_trial(trial % 5 == 3);
     end
     trial = trials;
     finish_run();
