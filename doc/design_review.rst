@@ -709,9 +709,8 @@ G1 came from tracing the release 1.2 run's hold buffers after the release
 runs and a reading of the flow after it, and G4 from working the sensor
 handshake through a core reset with synchronizers that resolve one edge
 late. The fixes of G1 to G4 are in the working checkout's layout
-(``runs/2026-12-26-sensor-handshake.rst``), which is signed off at the
-border store and open on the power goal at the slice and the top and on
-the top's cell area.
+(``runs/2026-12-26-early-clock-two-repeaters.rst``), which is signed off at
+the border store and open on the power goal at the slice and the top.
 
 .. list-table::
    :header-rows: 1
@@ -734,11 +733,18 @@ the top's cell area.
        buffer at the tap's driver and a repeater half way to the gate, all
        three clock slews within 60 ps. Moving the buffer itself towards the
        gate was tried first and loaded shared tap nets, which made the
-       mean 28 ps later than with the repeaters.
+       mean 28 ps later than with the repeaters. A tap farther than 80 um
+       is also tried with two repeaters, a third and two thirds of the way,
+       after the filter request station's gate found no tap within one
+       repeater's slew limit in the layout on the sensor fix's budgets and
+       landed 22 ps late (1,025 hold buffers, cell area over its goal).
      - the working checkout's top at ``294b4fd``: 265 hold buffers, all
        stations 17 to 39 ps before the mean at SS, sign-off and flat timing
-       passed (``runs/2026-12-26-early-clock-repeater.rst``); kept in the
-       later layouts; no release run yet
+       passed (``runs/2026-12-26-early-clock-repeater.rst``); with two
+       repeaters at ``7450546``: the filter request station 0.5 ps from its
+       target, 496 hold buffers, cell area 4,324.2 um2
+       (``runs/2026-12-26-early-clock-two-repeaters.rst``); no release run
+       yet
    * - G2
      - serious
      - With ``LANES`` = 8, 32 filtered one-beat reads that take the extra

@@ -915,13 +915,13 @@ Open items
 
 Release 1.2 (``runs/2026-12-25-release-1.2.rst``) passed every step of
 ``make signoff`` and ``signoff run --release`` at every level. The layout
-of the present RTL (``runs/2026-12-26-sensor-handshake.rst``) passed every
-step of its own and every sign-off check but the goals: the power goal of
-the slice and of the top, and the top's cell area. The border store is
+of the present RTL (``runs/2026-12-26-early-clock-two-repeaters.rst``)
+passed every step of its own and every sign-off check but the goals: the
+power goal of the slice and of the top. The border store is
 signed off. The same ``test=workload`` now moves 28,172 engine beats in its
 window, where release 1.2's moved 24,852, because filtered beats come at
 the rate that the specification asks, so the slice takes 41.61 mW against its goal of
-40 mW and the top 239.38 mW against 235 mW. The slice's memories take
+40 mW and the top 239.33 mW against 235 mW. The slice's memories take
 28.8 mW of that, the specification's 12 mW for the eight macros and
 16.8 mW on their clock pins, one event for each beat read or written.
 
@@ -939,19 +939,15 @@ the rate that the specification asks, so the slice takes 41.61 mW against its go
        12.5% of their 12.8 mW, and three attempts on the slice saved at
        most 0.35 mW
    * - ``trembler_lb:goals:power_mw``
-     - 239.38 mW for a goal of 235: four slices at 41.61 mW, the border
-       store at 63.11 mW and the top's own 9.85 mW
-   * - ``trembler_lb:goals:cell_area_um2``
-     - 4,353.7 um\ :sup:`2` for a goal of 4,350: the filter request
-       station's early clock landed 22 ps behind its target, and the hold
-       repair padded its 650 input registers; not yet worked on
+     - 239.33 mW for a goal of 235: four slices at 41.61 mW, the border
+       store at 63.11 mW, the sensor at 0.30 mW and the top's own 9.50 mW
 
 The sign-off also leaves these limits, which are not open items:
 
 * ``drc`` ran on a sample of windows, 36 of 160 in the slice, 72 of 360 in
   the border store and 242 of 1,210 at the top;
 * the sensor has no GDS, so no DRC or LVS of the sensor itself was run;
-* the present layouts hold 170,008 placed cells against the
+* the present layouts hold 169,535 placed cells against the
   specification's estimate of about 113,000, and sign-off's ``size`` check
   bounds the synthesized cells only;
 * the slice's ``rtl`` check leaves part of its compare points to random

@@ -410,3 +410,14 @@ Cells are placed standard cells with tap cells, area is the level's outline.
      - 31,790 / 15,286 / 27,562
      - 6,177.8 / 3,035.3 / 4,353.7 cell
      - ``2026-12-26-sensor-handshake.rst``
+   * - 2026-12-26
+     - top
+     - early clocks tried with two repeaters on taps over 80 um from their gate (``7450546``), the top laid out again on the same partitions; make signoff: every step of its own passed (flat timing ``func`` SS +12.06 ps, FF hold +9.45 ps); the filter request station 385.2 ps for a target of 384.7 (was 408.4 for 386.5), 496 hold buffers at the top (was 1,025); border store SIGNOFF PASS; slice and top OPEN on power only (239.33 mW for 235 at the top); not released
+     - +34.5, +227.0, +33.0
+     - 0
+     - +8.6, +7.2, +5.0 at FF
+     - none
+     - see record
+     - 31,790 / 15,286 / 27,089
+     - 6,177.8 / 3,035.3 / 4,324.2 cell
+     - ``2026-12-26-early-clock-two-repeaters.rst``

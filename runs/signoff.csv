@@ -44,17 +44,17 @@ trembler_lb,bench_engine_single_beat_cycles,64
 trembler_lb,bench_engine_stream_cycles,64
 trembler_lb,bench_filter_latency_cycles,6
 trembler_lb,bench_superblock_cycles,32
-trembler_lb,cell_area_um2,4353.73
+trembler_lb,cell_area_um2,4324.22
 trembler_lb,core_area_um2,119503
 trembler_lb,die_area_um2,119503
 trembler_lb,excepted_endpoints,588
 trembler_lb,exceptions,20
-trembler_lb,hold_slack_ns,0.007695
+trembler_lb,hold_slack_ns,0.005007
 trembler_lb,max_delays_ns,3.7778
 trembler_lb,multicycles,7
 trembler_lb,period_ns,0.8889
-trembler_lb,power_mw,239.377
-trembler_lb,setup_slack_ns,0.066437
+trembler_lb,power_mw,239.335
+trembler_lb,setup_slack_ns,0.033013
 trembler_lb,synth_cells,19241
 trembler_lb,timed_endpoints,41728
-trembler_lb,wire_length_um,259223
+trembler_lb,wire_length_um,259553
