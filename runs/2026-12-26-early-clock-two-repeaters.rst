@@ -115,8 +115,15 @@ hold buffers (94 ps at SS) that the hold repair put there; both registers
 hang on the ordinary tree, and ``credit_q[2]`` is clocked at 358.3 ps at
 SS, 15 ps before the mean, where the input's minimum delay is 0. The previous layout's slack on this
 path was not kept, so what moved it by more than 33 ps was not traced. The
-hold slack of the top, +5.0 ps, meets its goal of 5 ps with 0.007 ps to
-spare.
+hold slack of the top, +5.0 ps at FF, meets its goal of 5 ps with 0.007 ps
+to spare, on ``u_flt_req_station.data_q[136]`` to the border store's
+``flt_req_data[136]``: the root tap clocks that register at 172.4 ps at FF,
+43 ps before the mean, and the border store's view asks its inputs to hold
+to the mean plus the budget's minimum. The tap was taken as the one that
+clocks the station earliest at FF among those within 2.5 ps of the target
+at SS, which favours the hold of the station's inputs over that of its
+outputs. The flat timing, which reads the border store's own registers,
+has +9.45 ps of hold at FF.
 
 ::
 
