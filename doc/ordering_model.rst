@@ -231,7 +231,11 @@ Results
 
 Both models run on 8 threads by default. State counts are exact, and run
 times vary by up to a fifth from run to run. The last run times below were
-taken with ``MODEL_THREADS=4`` on a machine shared with other jobs.
+taken with ``MODEL_THREADS=4`` on a machine shared with other jobs; the last
+run of ``make model`` and ``make model-faults``, on 2026-12-26 with the models
+as they stand since ``793e3e2``, gave the same state counts, and every
+wrong variant stopped with its counterexample (7 minutes beside a sign-off
+run).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +255,7 @@ taken with ``MODEL_THREADS=4`` on a machine shared with other jobs.
    * - ``slice_pipeline``
      - 7,415,852
      - 60,193,152
-     - 162 s on 4 threads
+     - 118 to 162 s on 4 threads
      - 0.4 GB
      - none
 

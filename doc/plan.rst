@@ -637,7 +637,8 @@ Requirement coverage
 Each requirement of the specification is shown by the test, check or run
 below, with its last figure. Bench runs are those of ``tb/README.rst``,
 started by ``make bench``, and ``make bench`` and ``make model`` passed on the
-slice RTL of ``793e3e2``. Figures that a layout or sign-off run gives are
+slice RTL of ``793e3e2``; ``make model`` and ``make model-faults`` passed
+again on 2026-12-26 (``doc/ordering_model.rst``, Results). Figures that a layout or sign-off run gives are
 those of the release run (``runs/2026-12-24-release-1.0.rst``), on the
 current floorplan, unless the row names another record. Its sign-off ran
 the top's bench with ``test=workload``, ``filter``, ``edges``, ``corner``,
